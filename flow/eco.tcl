@@ -1,9 +1,47 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: threshold-voltage swaps in place
+#
+# The kit's L, R and SL flavours of a cell differ only in their implant layers and share their
+# footprint, pins and other obstructions, so a swap between them leaves every routed wire valid
+# and needs no new routing, only a new GDS. Earlier rounds that moved cells or rerouted nets went
+# wrong on this database: rebuffering stopped on RSZ-0074 (eco-1), rerouting only the touched
+# nets crashed the router on stale guides (eco-2), rerouting every net from a new global route
+# left -539.1 ps setup and -128.2 ps hold from -225.9 and -52.9 (eco-3), and the resizer's own
+# swaps need the global router's incremental mode, after which sign-off found 908 nets open
+# (route-2). The swaps are therefore made here through the timer, and the global router is never
+# started.
+#
+# Setup: cells on the worst path to each failing endpoint go to the fastest flavour (SL), while
+# the SL share stays under ECO_SL_SHARE of the standard cells. While hold is worse than before,
+# a round's swaps that lie on a failing hold path are undone, and those cells are not tried again.
+# Hold: cells on failing hold paths at the fast corner go one flavour slower (SL to L, L to R)
+# where setup through them keeps 40 ps at the slow corner; a round that makes setup worse is
+# undone on the setup paths it spoiled.
+# Timing is brought fully up to date after each round. The result is then timed again in a
+# session of its own, from the database as written, and kept only if setup and hold are both no
+# worse than routed and every net keeps its wires; otherwise the routed database goes on unchanged.
+
+# Timing of a written database, in a session of its own (called by the ECO below)
+if {[info exists ::env(ECO_VERIFY)]} {
+  set design_input $::env(ECO_VERIFY)
+  source flow/common.tcl
+  set ::clock_tree_built 1
+  source constraints/rxl_top.func.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
+  read_spef -corner slow $flow_dir/5_eco_start.spef
+  read_spef -corner fast $flow_dir/5_eco_start.spef
+  puts [format "eco-verify: %.3f %.3f %.3f %.3f" [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min] [total_negative_slack -min]]
+  exit 0
+}
 
 set design_input 5_route.odb
 source flow/common.tcl
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
+set sl_share [expr {[info exists ::env(ECO_SL_SHARE)] ? $::env(ECO_SL_SHARE) : 0.25}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 30}]
 
 set ::clock_tree_built 1
 source constraints/rxl_top.func.sdc
@@ -19,93 +57,229 @@ read_spef -corner slow $flow_dir/5_eco_start.spef
 read_spef -corner fast $flow_dir/5_eco_start.spef
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "eco: routed worst setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+puts [format "eco: routed worst setup slack %.1f ps (TNS %.1f), hold slack %.1f ps (TNS %.1f)" \
+  $setup $setup_tns $hold $hold_tns]
 
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to repair"
-  write_db $flow_dir/5_eco.odb
-  return
-}
-
-# Record the cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair with the routed cells held in place, so that only new and resized cells move
-global_route -start_incremental
-# Setup repair sizes cells and swaps their threshold voltage only, because rebuffering on the
-# routed database stopped on RSZ-0074 (a stored global route that reached 1 of a net's 4 pins).
-if {$setup < 0} { repair_timing -setup -sequence "sizeup,vt_swap" -skip_last_gasp }
-if {$hold < 0} { repair_timing -hold -hold_margin 5 }
-join_fences
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Record the routed wires, to show afterwards that no net lost or changed its wiring
+proc wire_record {block} {
+  set record {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set record [$net getName] [list [$wire length] [$wire count]] }
   }
+  return $record
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set wires_before [wire_record $block]
 
-# Count what changed
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr changed }
+# Flavours of one cell
+proc flavour_split {name} {
+  if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base vt]} { return [list $base $vt] }
+  return {}
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added; $changed cells new, resized or moved"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_eco_congestion.rpt
+set db [ord::get_db]
+proc flavour_master {base vt} { return [$::db findMaster ${base}_ASAP7_75t_$vt] }
 
-# Route every signal net again from a new global route, with the settings of the routing stage
-# Taking the wires off the touched nets alone and routing them from the stored guides left
-# 17,632 nets whose guides missed a pin (DRT "pin not visited"), and the router crashed.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Footprint of a master: size, pin names and shapes, and obstructions
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    # The threshold-voltage implant layers (LVTN, RVTP, SLVTN and so on) name the flavour
+    set layer [$box getTechLayer]
+    set name [expr {$layer eq "NULL" ? "" : [regsub {^(L|R|SL|SRAM)VT(N|P)$} [$layer getName] {VT\2}]}]
+    lappend obstructions [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [lsort $obstructions]
+  return $shapes
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_eco_congestion.rpt -verbose
-detailed_route -output_drc $flow_dir/reports/5_eco_drc.rpt -verbose 1
 
-# Repair antennas and route again where diodes went in
-set rounds 0
-while {[check_antennas -report_file $flow_dir/reports/5_eco_antennas.rpt] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $flow_dir/reports/5_eco_drc.rpt -verbose 1
-  incr rounds
+# Swap an instance to another flavour through the timer, after checking that the footprints
+# agree; inst is the timer's instance
+set footprint_cache {}
+proc swap_flavour {inst vt} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  lassign [flavour_split [$master getName]] base old
+  set target [flavour_master $base $vt]
+  if {$target eq "NULL"} { return 0 }
+  set key "$base $old $vt"
+  if {![dict exists $::footprint_cache $key]} {
+    dict set ::footprint_cache $key [expr {[footprint $master] eq [footprint $target]}]
+    if {![dict get $::footprint_cache $key]} { puts "eco: $base differs between $old and $vt, never swapped" }
+  }
+  if {![dict get $::footprint_cache $key]} { return 0 }
+  replace_cell $inst [lindex [get_lib_cells */[$target getName]] 0]
+  return 1
+}
+proc flavour_of {inst} { return [lindex [flavour_split [[[sta::sta_to_db_inst $inst] getMaster] getName]] 1] }
+
+# Instances on a path, without the clock network, ports, macros, or the hold delay cells, each
+# with its pins on the path. Paths are read in full before any swap, since a swap renews the
+# timing graph under them.
+proc path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+    if {[get_property $pin is_clock]} continue
+    set inst [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [string match HB* [$master getName]]} continue
+    if {![llength [flavour_split [$master getName]]]} continue
+    dict lappend insts $inst $pin
+  }
+  return $insts
+}
+proc failing_insts {side count} {
+  set insts {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max 0] {
+    dict for {inst pins} [path_insts $path_end] { dict lappend insts $inst {*}$pins }
+  }
+  return $insts
 }
 
-# Count what the router left
-set violations 0
-if {[file exists $flow_dir/reports/5_eco_drc.rpt]} {
-  set report [open $flow_dir/reports/5_eco_drc.rpt]
-  set violations [llength [regexp -all -inline {violation type} [read $report]]]
-  close $report
+# Bring timing fully up to date and read it
+proc timing_now {} {
+  sta::delays_invalid
+  sta::find_timing_cmd 1
+  return [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
-puts "eco: $violations routing violations left"
-report_design_area
+proc timing_text {timing} {
+  lassign $timing ws wt hs ht
+  return [format "setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $ws $wt $hs $ht]
+}
 
-# Keep the ECO only where it made timing better
-# eco-3 came out at -539.1 ps setup and -128.2 ps hold after rerouting, from -225.9 and -52.9,
-# so a rerouted database that is worse in setup or hold, or has routing violations, is set
-# aside and the routed database goes on unchanged.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_eco_end.spef
-read_spef -corner slow $flow_dir/5_eco_end.spef
-read_spef -corner fast $flow_dir/5_eco_end.spef
-set new_setup [worst_slack -max]
-set new_hold [worst_slack -min]
-puts [format "eco: rerouted worst setup slack %.1f ps, hold slack %.1f ps" $new_setup $new_hold]
-if {$violations == 0 && $new_setup >= $setup && $new_hold >= $hold} {
-  write_db $flow_dir/5_eco.odb
+proc count_sl {block} {
+  set cells 0
+  set sl 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr sl }
+  }
+  return [list $cells $sl]
+}
+
+# Setup rounds
+lassign [count_sl $block] cells sl
+set sl_cap [expr {int($sl_share * $cells)}]
+puts "eco: $sl of $cells standard cells are SL before the swaps; the cap is $sl_cap"
+set swapped_setup 0
+set undone 0
+set held {}
+set timing [list $setup $setup_tns $hold $hold_tns]
+for {set round 1} {$round <= $rounds && [lindex $timing 0] < 0 && $sl < $sl_cap} {incr round} {
+  set this_round {}
+  foreach inst [dict keys [failing_insts max 2000]] {
+    if {$sl >= $sl_cap} break
+    set vt [flavour_of $inst]
+    if {$vt eq "SL" || [dict exists $held $inst]} continue
+    if {[swap_flavour $inst SL]} {
+      dict set this_round $inst $vt
+      incr sl
+    }
+  }
+  set timing [timing_now]
+  # Undo the swaps of this round that lie on a failing hold path while hold is worse than before
+  for {set pass 0} {$pass < 5 && [lindex $timing 3] < $hold_tns - 0.5} {incr pass} {
+    set found 0
+    foreach inst [dict keys [failing_insts min 5000]] {
+      if {[dict exists $this_round $inst]} {
+        swap_flavour $inst [dict get $this_round $inst]
+        dict unset this_round $inst
+        dict set held $inst 1
+        incr sl -1
+        incr undone
+        incr found
+      }
+    }
+    set timing [timing_now]
+    if {!$found} break
+  }
+  incr swapped_setup [dict size $this_round]
+  puts "eco: setup round $round, [dict size $this_round] cells to SL, [timing_text $timing]"
+  if {![dict size $this_round]} break
+}
+puts "eco: $swapped_setup cells swapped to SL for setup; $undone swaps undone for hold"
+
+# Hold rounds: slow the cells of failing hold paths where setup allows
+proc setup_margin {pins margin} {
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < $margin} { return 0 }
+  }
+  return 1
+}
+set slower {SL L L R}
+set swapped_hold 0
+for {set round 1} {$round <= $rounds && [lindex $timing 2] < 0} {incr round} {
+  set before $timing
+  set this_round {}
+  # Setup slack is read for every candidate before any swap
+  set chosen {}
+  dict for {inst pins} [failing_insts min 2000] {
+    if {[dict exists $slower [flavour_of $inst]] && [setup_margin $pins 40]} { lappend chosen $inst }
+  }
+  foreach inst $chosen {
+    set vt [flavour_of $inst]
+    if {[swap_flavour $inst [dict get $slower $vt]]} { dict set this_round $inst $vt }
+  }
+  set timing [timing_now]
+  # Undo the swaps of this round that lie on a failing setup path while setup is worse than before
+  for {set pass 0} {$pass < 5 && ([lindex $timing 0] < [lindex $before 0] - 0.01 || [lindex $timing 1] < [lindex $before 1] - 0.5)} {incr pass} {
+    set found 0
+    foreach inst [dict keys [failing_insts max 5000]] {
+      if {[dict exists $this_round $inst]} {
+        swap_flavour $inst [dict get $this_round $inst]
+        dict unset this_round $inst
+        incr found
+      }
+    }
+    set timing [timing_now]
+    if {!$found} break
+  }
+  # A round that leaves setup or hold worse is undone in full
+  if {[lindex $timing 0] < [lindex $before 0] - 0.01 || [lindex $timing 2] < [lindex $before 2] - 0.01} {
+    dict for {inst vt} $this_round { swap_flavour $inst $vt }
+    set timing [timing_now]
+    puts "eco: hold round $round undone, [timing_text $timing]"
+    break
+  }
+  dict for {inst vt} $this_round { if {$vt eq "SL"} { incr sl -1 } }
+  incr swapped_hold [dict size $this_round]
+  puts "eco: hold round $round, [dict size $this_round] cells slowed, [timing_text $timing]"
+  if {![dict size $this_round]} break
+}
+puts "eco: $swapped_hold cells slowed for hold"
+
+# Show that the wires are as routed
+set wires_after [wire_record $block]
+if {$wires_after ne $wires_before} { error "eco: the routed wires changed" }
+puts "eco: [dict size $wires_after] nets keep their routed wires unchanged"
+lassign [count_sl $block] cells sl
+puts [format "eco: %d of %d standard cells are SL (%.1f%%)" $sl $cells [expr {100.0 * $sl / $cells}]]
+
+# Time the written database in a session of its own and keep it only where it is no worse
+write_db $flow_dir/5_eco_candidate.odb
+set verify [exec env ECO_VERIFY=5_eco_candidate.odb FLOW_DIR=$flow_dir openroad -exit -no_init -threads 4 flow/eco.tcl 2>@1]
+if {![regexp {eco-verify: (\S+) (\S+) (\S+) (\S+)} $verify -> new_setup new_setup_tns new_hold new_hold_tns]} {
+  error "eco: the timing of 5_eco_candidate.odb could not be read:\n$verify"
+}
+puts "eco: 5_eco_candidate.odb timed in a session of its own: [timing_text [list $new_setup $new_setup_tns $new_hold $new_hold_tns]]"
+if {$new_setup >= $setup && $new_hold >= $hold} {
+  file rename -force $flow_dir/5_eco_candidate.odb $flow_dir/5_eco.odb
+  puts "eco: 5_eco.odb holds the swaps"
 } else {
-  write_db $flow_dir/5_eco_rejected.odb
   file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
-  puts "eco: the rerouted database is worse than the routed one and is kept as 5_eco_rejected.odb; 5_eco.odb is the routed database unchanged"
+  puts "eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged"
 }
