@@ -53,7 +53,9 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/sums/5_eco.sum
 # Final database, layout and hand-off views
 finish: $(FLOW_DIR)/6_final.odb
 views: $(FLOW_DIR)/rxl_top_slow.lib $(FLOW_DIR)/rxl_top_fast.lib
-handoff: finish views measure-offsets
+# The measurements, the offset table among them, run in 'make signoff', since a failing
+# measurement must not stop the hand-off files from being written
+handoff: finish views
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
 $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/rxl_top.lef &: $(FLOW_DIR)/sums/6_final.sum
