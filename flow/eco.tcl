@@ -20,6 +20,19 @@
 # session of its own, from the database as written, and kept only if setup and hold are both no
 # worse than routed and every net keeps its wires; otherwise the routed database goes on unchanged.
 
+# Extraction of the routed database, in a session of its own (called by the ECO below)
+# Extraction drops the router's patches from the database in memory, so a database written
+# after it lacks them: the GDS of a first swap ECO that extracted in the session that wrote it missed
+# four M2 patches on flops (eco-7, sign-off's gds/wires).
+if {[info exists ::env(ECO_EXTRACT)]} {
+  set design_input 5_route.odb
+  source flow/common.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/5_eco_start.spef
+  exit 0
+}
+
 # Timing of a written database, in a session of its own (called by the ECO below)
 if {[info exists ::env(ECO_VERIFY)]} {
   set design_input $::env(ECO_VERIFY)
@@ -50,9 +63,8 @@ set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # Time the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_eco_start.spef
+file delete $flow_dir/5_eco_start.spef
+exec env ECO_EXTRACT=1 FLOW_DIR=$flow_dir openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $flow_dir/5_eco_start.spef
 read_spef -corner fast $flow_dir/5_eco_start.spef
 set setup [worst_slack -max]
@@ -271,7 +283,7 @@ puts [format "eco: %d of %d standard cells are SL (%.1f%%)" $sl $cells [expr {10
 
 # Time the written database in a session of its own and keep it only where it is no worse
 write_db $flow_dir/5_eco_candidate.odb
-set verify [exec env ECO_VERIFY=5_eco_candidate.odb FLOW_DIR=$flow_dir openroad -exit -no_init -threads 4 flow/eco.tcl 2>@1]
+set verify [exec env ECO_VERIFY=5_eco_candidate.odb FLOW_DIR=$flow_dir openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
 if {![regexp {eco-verify: (\S+) (\S+) (\S+) (\S+)} $verify -> new_setup new_setup_tns new_hold new_hold_tns]} {
   error "eco: the timing of 5_eco_candidate.odb could not be read:\n$verify"
 }
