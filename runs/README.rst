@@ -259,3 +259,25 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - route_first.rst
+   * - eco-7
+     - 4d199c3
+     - 5_eco and 6_final of route-1 with 1,145 cells swapped to SL; patches lost in the ECO's extraction (signoff-4)
+     - -135.1
+     - -9888.4
+     - -52.9
+     - not run
+     - 8,906 routing-check and 17,800 V1 enclosure findings, 4 shapes missing from the GDS (signoff-4)
+     - 8465.6
+     - 53925
+     - route_first.rst
+   * - route-3
+     - edb44c9 (ECO eco-8)
+     - 6_final: route-1's routed database with the ECO's 1,145 swaps to SL, extracted in a session of its own
+     - -135.1
+     - -9888.4
+     - -52.9
+     - 0
+     - 0 (signoff-5: routing, DRC deck and LVS pass)
+     - 8465.6
+     - 53925
+     - route_first.rst

@@ -90,6 +90,47 @@ route-2 was route-1 with the swaps of eco-6, finished to GDS. Its finishing stag
 
 About 900 nets, as many as the 349 swapped cells carry, lost their wires, most likely in the incremental global route that followed the swaps, which treats the nets of a swapped cell as changed; the better setup of route-2 is that of nets without wires. The swap ECO is therefore withdrawn: the ECO stage is again the version of eco-3, which passes route-1's routed database on unchanged, and route-1 remains the routed result of this pass. The swaps still need their nets routed again in detail, which is where eco-2 crashed.
 
+Threshold-voltage swaps through the timer (eco-7 and eco-8)
+----------------------------------------------------------
+
+The kit's L, R and SL flavours of a cell differ only in their implant layers (``LVTN``, ``RVTP``, ``SLVTN`` and so on); their size, pins and other obstructions are the same, which the stage checks for each pair before its first swap. The ECO stage was rewritten (commit 4d199c3) to make the swaps itself through the timer (``replace_cell``), without the resizer and without starting the global router, and to bring timing fully up to date after each round. Cells on the worst path to each failing setup endpoint go to SL while the SL share stays under 25% of the standard cells; while hold is worse than before, a round's swaps on failing hold paths are undone and not tried again. A second phase slows cells on failing hold paths by one flavour where setup through them keeps 40 ps; on route-1 its only round made timing worse and was undone in full. The stage checks that every net keeps its wire (same length and shape count), writes the database, times it again in a session of its own, and keeps it only if setup and hold are both no worse.
+
+eco-7, on route-1's routed database (``make FLOW_THREADS=4 handoff``, commit 4d199c3)::
+
+    eco: routed worst setup slack -225.9 ps (TNS -21804.1), hold slack -52.9 ps (TNS -3456.6)
+    eco: 5712 of 53622 standard cells are SL before the swaps; the cap is 13405
+    eco: setup round 1, 1113 cells to SL, setup -135.1 ps (TNS -10209.9), hold -52.9 ps (TNS -3455.1)
+    eco: 1145 cells swapped to SL for setup; 59 swaps undone for hold
+    eco: hold round 1 undone, setup -135.1 ps (TNS -9914.1), hold -52.9 ps (TNS -3455.1)
+    eco: 56914 nets keep their routed wires unchanged
+    eco: 6857 of 53622 standard cells are SL (12.8%)
+    eco: 5_eco_candidate.odb timed in a session of its own: setup -135.1 ps (TNS -9888.4), hold -52.9 ps (TNS -3455.3)
+
+Sign-off of eco-7 (signoff-4, ``-j 6``, not recorded) found no open net this time (LVS opens and parasitics pass), and setup at SS of -135.1 ps (176 of 20,061 endpoints, 7.7 ns in all), -71.1 ps at TT and -33.2 ps at FF, all on the bank read through the crossbar (bank 3 ``rd_out[50]`` into ``gen_channel[0]``'s slot registers). It failed on the layout instead::
+
+    fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 3.123 um, ...
+    fail rules/Corner_Spacing/M3: 5216 in .../routing/violations.txt: ...
+    fail rule/V1.M2.EN.2: 17800 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The ECO had extracted parasitics in the session that then wrote its database, and extraction drops the router's patches from the database in memory (the finishing stage already writes its files before extracting for that reason). The four missing shapes lie on SDFHx1 flops that were not swapped. The same loss most likely explains the three missing shapes of route-2, whose ECO extracted in the same way. eco-8 (commit edb44c9) extracts in a child session and reads its parasitics, so the database that the ECO writes keeps every patch; its swaps and timing are those of eco-7.
+
+route-3 and its sign-off (signoff-5)
+------------------------------------
+
+route-3 is route-1's routed database with the swaps of eco-8 (``make FLOW_THREADS=3 eco`` at edb44c9, then ``make FLOW_THREADS=6 finish``). The full sign-off run on it (``signoff run signoff/rxl_top.toml -j 6``, 28 minutes, not recorded, so that ``runs/signoff.csv`` comes from the clean rebuild) ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` fails only because the recorded figures are route-1's (``setup_slack_ns: -0.13509, recorded as -0.22586``). Routing, the DRC deck (run on 80 of the die's 396 windows, as sign-off chooses; 50,497 markers in 19 rules that stock blocks also break are not judged), LVS with the GDS's wires, equivalence, gate-level simulation, parasitics, IR drop and power (105.5 mW) pass. The open items, each in ``signoff/pending``:
+
+* setup -135.1 ps at SS (176 endpoints, 7.7 ns in all), -71.1 ps at TT (32), -33.2 ps at FF (5): bank 3 ``rd_out[50]`` through the crossbar into ``gen_channel[0]``'s slot registers, with about 400 ps of wire delay after the bank pin and 209 ps through ``wire18065``;
+* output setup ``axi_awvalid`` to ``axi_wready`` -26.6 ps at SS;
+* hold -52.9 ps at FF (199 endpoints in func, 324 in shift), -32.8 ps at TT, -22.6 ps at SS on a scan path;
+* removal of ``cfg_rst_n`` in shift -149.7 ps at FF, output hold of ``noc_out_data`` in shift -56.2 ps at FF;
+* ``core_clk`` port-register skew 78.8 ps at SS, clock slew 562.0 ps at TT, 672 signal pins over the slew limit at SS and one over capacitance, as on route-1.
+
+The scan shift simulation of route-3's ``6_final.v`` passes (each of the 16 chains shifts 200 bits); the project's measurements give the figures of route-1 but for the ``cfg_clk`` port-register spread (62.6 ps at SS, 81.1 at FF) and the SLVT share (12.7%).
+
 Sign-off (signoff-1)
 --------------------
 

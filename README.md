@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Routed layout of run route-1](runs/layout_final.png)
 
-The block is **not signed off**. It has been taken through every stage to GDS once (run route-1: scan insertion, clock trees, global and detailed routing with no routing violation, fill, GDS and timing views), and the first full sign-off run on it (signoff-1) ended in `SIGNOFF FAIL`, because pending rows written before routing no longer matched the results. DRC, LVS, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass. Timing does not: setup misses by 225.9 ps at SS, hold by 52.9 ps at FF, and the routed clock trees miss their skew and slew limits. The ECO stage's rerouted database was worse than the routed one and was set aside, so route-1 carries no repair after detailed routing. The second full sign-off run on it (signoff-2) ends in `SIGNOFF OPEN`: every miss stands in `signoff/pending` with its figure and cause (run record `runs/route_first.rst`).
+The block is **not signed off**. It has been taken through every stage to GDS (run route-1: scan insertion, clock trees, global and detailed routing with no routing violation, fill, GDS and timing views), and the ECO stage now repairs setup on the routed database by threshold-voltage swaps that leave every wire in place (route-3). Full sign-off of route-3 (signoff-5) passes DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist, and leaves timing open: setup misses by 135.1 ps at SS, hold by 52.9 ps at FF, and the routed clock trees miss their skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause (run record `runs/route_first.rst`).
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -36,17 +36,17 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Port-register spread from the mean | at most 20 ps | routed: core 69.2 ps at SS, 70.8 at FF (fails); cfg 64.1 at SS, 80.3 at FF (fails); noc 17.2 at SS, 16.6 at FF. Sign-off: core 78.8 ps at SS against its 47.1 ps (fails) | route-1, signoff-1 |
 | Scheduled arrivals | within 15 ps of plan | 191 of 210 figures within; banks 0 to 5, queues 0, 2 and 3 and two grant-select registers miss, by up to 58.9 ps at SS (`doc/clock_offsets.rst`) | route-1 |
 | Hold buffers | under 10% of cell area | 8.7% | route-1 |
-| SLVT share | at most 28% of cells | 10.6% | route-1 |
+| SLVT share | at most 28% of cells | 12.7% after the ECO (route-1: 10.6%) | route-3 |
 | Signal routing layers | M2 to M7 | M2 to M7, nothing above (934,702 um of wire) | route-1, signoff-1 `routing` |
-| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -225.9 ps at SS (407 endpoints), -89.7 at TT, -33.6 at FF; hold -52.9 ps at FF; removal -149.7 ps and output hold -56.2 ps in scan shift (all fail) | signoff-1 |
-| Static IR drop | at most 3% per rail | VDD 2.02%, VSS 1.91% | signoff-1 |
-| DRC, LVS, antennas | none beyond a stock block | DRC deck clean (258 rules); LVS by tracing, no short or open in 56,952 nets; detailed route 0 violations; antennas 0 (the kit has no antenna rules for sign-off) | route-1, signoff-1 |
+| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -135.1 ps at SS (176 endpoints, 7.7 ns in all), -71.1 at TT, -33.2 at FF (route-1 before the ECO: -225.9, -89.7, -33.6); output setup `axi_awvalid` to `axi_wready` -26.6 ps at SS; hold -52.9 ps at FF; removal -149.7 ps and output hold -56.2 ps in scan shift (all fail) | signoff-5 (route-3), signoff-1 (route-1) |
+| Static IR drop | at most 3% per rail | VDD 2.02%, VSS 1.91% | signoff-5 |
+| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules on the 80 of 396 windows that sign-off ran (50,497 markers in 19 rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open in 56,952 nets; detailed route 0 violations; antennas 0 (the kit has no antenna rules for sign-off) | route-1, signoff-5 |
 | Clock-path slew | 60 ps at TT (sign-off limit) | 561.5 ps at TT at `cfg_regs.write_response_valid`, 372 of 9,322 clock pins over (fails); own script: 561.2 ps at SS, 569.0 ps at FF (the SDC sets no limit) | signoff-1, route-1 |
-| Slew and capacitance of signal pins | sign-off limits | 677 pins over 320 ps at SS, one pin over capacitance (fails) | signoff-1 |
-| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,322 registers; twelve bench runs) | signoff-1 |
-| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | route-1 |
+| Slew and capacitance of signal pins | sign-off limits | 672 pins over 320 ps at SS (worst 1.00 ns), one pin over capacitance (39.1 fF against 23.0) (fails) | signoff-5 |
+| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,322 registers; twelve bench runs) | signoff-5 |
+| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | route-1, route-3 |
 | Cells and area | about 50,000 cells | 53,925 standard cells and 12 macros; 8,465.6 um2 of standard cells, 20,823 um2 with the macros | route-1, signoff-1 |
-| Power on the workload | recorded | 105.3 mW at TT | signoff-1 |
+| Power on the workload | recorded | 105.5 mW at TT (route-1: 105.3) | signoff-5 |
 
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
@@ -56,7 +56,7 @@ Known weaknesses:
 - The bench does not send an overrun half that holds some of its credits, which the interface specifies.
 - The bank read through the crossbar into the channel output registers, which the plan names as the path that fills one period, misses setup by up to 408 ps at global routing before repair and 259 ps after it (`runs/cts_second.rst`).
 - The clock trees were judged with placement parasitics, where they met their limits. Routed, the `core_clk` insertion delay is 421 ps at SS and the skews are about twice the estimates: the trees are estimated on M5 but routed from M4 to M7 with detours, and repair after the tree put `wire` and `max_length` buffers on `cfg_clk` branches, which end with 561 ps of slew (`runs/route_first.rst`).
-- The ECO stage gives no improvement yet: rebuffering stops on RSZ-0074, rerouting only the touched nets crashed the router on stale guides, and rerouting every net from a new global route (eco-3) ended at -539 ps setup and -128 ps hold. Threshold-voltage swaps in place (route-2) improved setup on paper but left 908 nets without wires, so they were withdrawn. The stage passes the routed database on unchanged when its result is worse, as for route-1, and it does no `repair_design`, so the routed slew and capacitance misses are not addressed by any stage.
+- The ECO stage repairs setup only by threshold-voltage swaps, which keep every wire (route-3: -225.9 to -135.1 ps at SS). It inserts no buffer, so the remaining setup miss on long bank-read wires, the hold misses and the slew and capacitance misses are not addressed by any stage after detailed routing. Rebuffering on the routed database stopped on RSZ-0074, rerouting only the touched nets crashed the router on stale guides, and rerouting every net from a new global route (eco-3) ended at -539 ps setup and -128 ps hold. A phase that slows cells on failing hold paths by one flavour made timing worse on route-1 and is undone by the stage.
 - In scan shift every port is timed against one `core_clk` register, so the `noc_out` outputs of the shorter `noc_clk` tree miss output hold by 56 ps at FF.
 
 ## Using the repository
