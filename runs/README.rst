@@ -281,3 +281,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 8465.6
      - 53925
      - route_first.rst
+   * - clean-1
+     - bb6529c, brought to edb44c9 before its ECO stage (``make signoff`` in a fresh clone, 8 threads)
+     - 6_final, sign-off in both modes (signoff-6, signoff-7), measurements, scan shift, reset check
+     - -204.8
+     - -16768.6
+     - -85.3 (func), -104.5 (shift, sign-off)
+     - 0
+     - 0 (signoff-6: routing, DRC deck and LVS pass)
+     - 8645.1
+     - 55489
+     - clean_rebuild.rst
