@@ -80,7 +80,9 @@ signoff-7, the full run repeated on the same build with the rewritten pending li
 
 Its figures are those of signoff-6, and ``runs/signoff.csv`` holds them (``setup_slack_ns`` -0.204783, ``hold_slack_ns`` -0.104539, ``cell_area_um2`` 8,645.1, ``wire_length_um`` 949,225, ``power_mw`` 106.2). Its mutant run caught 26 of 30 and 19 of 20 control mutants; the control survivor is ``bank_arbiter.read_valid[2]`` stuck at 1 (listed in the README).
 
-The project's own scripts in the second invocation: utilization 54.8% (pass); insertion delay ``core_clk`` 459.9 ps at SS and 365.4 ps at FF (fail, limit 350), ``noc_clk`` 148.9 and 115.3 ps; skew ``core_clk`` 203.8 / 188.9 ps and ``cfg_clk`` 194.9 / 221.4 ps at SS / FF (fail, limit 80), ``noc_clk`` 26.4 / 25.9; port-register spread ``core_clk`` 132.1 / 133.1 ps and ``cfg_clk`` 108.1 / 132.5 ps (fail, limit 20), ``noc_clk`` 15.8 / 15.4; 57 of 210 scheduled-arrival figures more than 15 ps from plan (bank 4 by 110.0 ps at SS; 17 grant-select, 14 bank, 10 queue and 10 replay-tracker figures); hold buffers 10.1% of the standard-cell area (fail, limit 10); SLVT 13.6% (pass); clock slew 826.6 ps at SS and 837.9 ps at FF at ``cfg_regs.write_response_valid`` (reported only: the SDC sets no limit). The scan shift simulation of ``6_final.v`` passes (all 16 chains shift 200 bits) and so does the four-state reset simulation (385 cycles, no unknown control output).
+A third ``make signoff`` in the same clone, brought to c3f8ea7 (the rewritten pending list and records; ``SIGNOFF_THREADS=6``), rebuilt nothing again and ran every step at that commit: its sign-off run ends ``SIGNOFF OPEN rxl_top (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`` and records the same ``runs/signoff.csv``; the measurements give the figures below and fail, so the target ends with ``signoff: failed: measurements``.
+
+The project's own scripts in the second and third invocations (equal figures): utilization 54.8% (pass); insertion delay ``core_clk`` 459.9 ps at SS and 365.4 ps at FF (fail, limit 350), ``noc_clk`` 148.9 and 115.3 ps; skew ``core_clk`` 203.8 / 188.9 ps and ``cfg_clk`` 194.9 / 221.4 ps at SS / FF (fail, limit 80), ``noc_clk`` 26.4 / 25.9; port-register spread ``core_clk`` 132.1 / 133.1 ps and ``cfg_clk`` 108.1 / 132.5 ps (fail, limit 20), ``noc_clk`` 15.8 / 15.4; 57 of 210 scheduled-arrival figures more than 15 ps from plan (bank 4 by 110.0 ps at SS; 17 grant-select, 14 bank, 10 queue and 10 replay-tracker figures); hold buffers 10.1% of the standard-cell area (fail, limit 10); SLVT 13.6% (pass); clock slew 826.6 ps at SS and 837.9 ps at FF at ``cfg_regs.write_response_valid`` (reported only: the SDC sets no limit). The scan shift simulation of ``6_final.v`` passes (all 16 chains shift 200 bits) and so does the four-state reset simulation (385 cycles, no unknown control output).
 
 Reading
 -------

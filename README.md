@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Routed layout of run route-1, whose wires route-3 keeps](runs/layout_final.png)
 
-The block is **not signed off**. `make signoff` has run from a clean checkout to its verdict in both modes (run clean-1; record `runs/clean_rebuild.rst`). Its first sign-off run (signoff-6) failed on pending rows written for route-3; with the pending list rewritten from it, the repeated run (signoff-7, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 24 checks passed and slack, clocks and electrical open. The block routes with no violation, and DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass, while timing stays open. On clean-1 setup misses by 204.8 ps at SS and hold by 104.5 ps at FF, and the routed clock trees miss their insertion-delay, skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause. The best database made here is route-3 (route-1's routed database with the ECO's threshold-voltage swaps; signoff-5, `runs/route_first.rst`): setup -135.1 ps at SS, hold -52.9 ps at FF. It came from stages run with 6, 12 and 8 threads, and a rebuild at the default 8 threads does not reproduce it.
+The block is **not signed off**. `make signoff` has run from a clean checkout to its verdict in both modes (run clean-1; record `runs/clean_rebuild.rst`). Its first sign-off run (signoff-6) failed on pending rows written for route-3; with the pending list rewritten from it, the repeated run (signoff-7, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 24 checks passed and slack, clocks and electrical open; a third `make signoff` in the same clone at c3f8ea7 rebuilt nothing and gave the same verdict, with scan shift and the reset check passing and the clock measurements failing. The block routes with no violation, and DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass, while timing stays open. On clean-1 setup misses by 204.8 ps at SS and hold by 104.5 ps at FF, and the routed clock trees miss their insertion-delay, skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause. The best database made here is route-3 (route-1's routed database with the ECO's threshold-voltage swaps; signoff-5, `runs/route_first.rst`): setup -135.1 ps at SS, hold -52.9 ps at FF. It came from stages run with 6, 12 and 8 threads, and a rebuild at the default 8 threads does not reproduce it.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
