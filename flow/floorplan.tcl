@@ -32,17 +32,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for 51% utilization, 1.25 times as wide as high
-set core_height [expr {sqrt(($cell_area + $macro_area) / 0.51 / 1.25)}]
-set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
-set core_width [snap [expr {1.25 * $core_height}] $site_width]
+# Fix the outline of RTL freeze
+# The core was sized once, for 51% utilization at 1.25:1, from the netlist of RTL
+# freeze. It stays fixed, so that later netlists do not move the outline.
+set core_width 211.302
+set core_height 169.020
 set margin [expr {4 * $row_height}]
 set core_x0 [snap $margin $site_width]
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% utilization" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]] \

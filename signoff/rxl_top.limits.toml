@@ -91,3 +91,8 @@ value = "bench_egress_gbps / bench_ingress_gbps"
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze, 213.462 x 171.180 um: 1.25:1 at 51% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36541
