@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Resets
+# The tester holds both resets released through every shift, because an assertion would
+# clear the chains. It resets the block before the first shift only.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -38,15 +43,19 @@ set_input_delay {*}$tester -min 0 [get_ports scan_in*]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 
-# Other ports
-# The tester holds the inputs and ignores the outputs through the shift. They get the
-# chains' budget, so that every path in the block stays timed.
-set held_inputs [get_ports {phy_* ch_*_ready noc_in_* core_rst_n cfg_rst_n
+# Held inputs
+# The tester holds the inputs through the shift. They get the chains' budget, so that
+# every path in the block stays timed.
+set held_inputs [get_ports {phy_* ch_*_ready noc_in_*
                             axi_awvalid axi_awaddr* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_bready
                             axi_arvalid axi_araddr* axi_arprot* axi_rready}]
-set ignored_outputs [get_ports {ch_*_valid ch_*_data* ch_*_side* tx_* noc_out_*
-                                axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_input_delay {*}$tester -max 2000 $held_inputs
 set_input_delay {*}$tester -min 0 $held_inputs
+
+# Ignored outputs
+# The tester ignores the functional outputs through the shift. They keep the chains'
+# budget, so that every path in the block stays timed.
+set ignored_outputs [get_ports {ch_*_valid ch_*_data* ch_*_side* tx_* noc_out_*
+                                axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$tester -max 2000 $ignored_outputs
 set_output_delay {*}$tester -min 0 $ignored_outputs

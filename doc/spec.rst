@@ -195,7 +195,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Paths between 
 
 Each of ``core_rst_n`` and ``cfg_rst_n`` is released through a two-flop synchronizer with asynchronous clear in its own domain. All other flip-flops use synchronous reset from the synchronizer, because no ASAP7 scan flip-flop has an asynchronous reset. In scan test (``test_mode`` = 1) the synchronizers pass the reset port straight through, so the tester controls reset directly. The pass-through has no reset.
 
-There are two modes. ``func`` runs the three functional clocks with ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and clocks every flip-flop from ``scan_clk``, which the tester drives on the three clock ports. Each of the 16 chains stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+There are two modes. ``func`` runs the three functional clocks with ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and clocks every flip-flop from ``scan_clk``, which the tester drives on the three clock ports. Each of the 16 chains stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The tester resets the block with ``test_mode`` high before the first shift and holds ``core_rst_n`` and ``cfg_rst_n`` released through every shift, because an assertion would clear the chains. It ignores the functional outputs while it shifts.
 
 Timing budgets
 --------------
@@ -250,7 +250,7 @@ Port delays count from the mean clock arrival at the registers of each clock, so
 Floorplan
 ---------
 
-The outline is a 1.25:1 rectangle with the long side west to east, sized for 51% utilization (standard cells and macros over the core) at the first synthesis. The macros cover 8 x 1404.5 + 4 x 234.1 = 12,172 um2. The plan estimated 7,500 um2 of logic, which gives a core of about 220 x 176 um. The outline is derived again from each synthesized netlist by the floorplan script, and the figures of the current run are in the README.
+The outline is a 1.25:1 rectangle with the long side west to east, sized for 51% utilization (standard cells and macros over the core) at the first synthesis. The macros cover 8 x 1404.5 + 4 x 234.1 = 12,172 um2. The plan estimated 7,500 um2 of logic, which gives a core of about 220 x 176 um. The outline was fixed at RTL freeze from that netlist's 6,022 um2 of standard cells. At 51%, cells and macros need 35,675 um2 of core. The core height is rounded up to 313 double rows (169.020 um), and the width of 1.25 times that is snapped to the 0.054 um site (211.302 um). With a margin of four rows (1.08 um) on every side, the die is 213.462 x 171.180 um, or 36,541 um2, which is the specification's limit on die area. The floorplan script uses these constants, so a later netlist does not move the outline.
 
 From south to north there are three regions. The PHY side along the south edge holds the ingress register, the CRC trees, the tracker and the unpacker, next to the ``phy_`` pins. The pass-through band across the middle holds the ``noc_clk`` stages: stage one against the west edge and stage two against the east edge, with the repeaters between them. The ``noc_in_`` pins take the west edge of the band and the 20 um below it, because within the band alone the input wires and the wires that leave stage one overflowed the horizontal tracks of the stage-one fence. The channel side holds the eight banks in a row, in pairs whose pin edges face a shared channel of about 14 um, with the queues, arbiters, crossbar, skid buffers and output registers between the banks and the north edge pins. Banks are oriented so that ``rd_out`` faces the crossbar.
 
