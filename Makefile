@@ -43,7 +43,7 @@ final: handoff
 # Rebuild everything, then run sign-off and the project's own scripts
 # Every step runs, and the target fails at the end if any of them failed.
 signoff:
-	$(MAKE) final
+	$(MAKE) final ROUTE_GATE=report
 	@failed=""; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/rxl_top --record || failed="$$failed sign-off"; \
 	$(MAKE) -k measure || failed="$$failed measurements"; \

@@ -68,9 +68,7 @@ if {$step eq "global"} {
     report_checks -path_delay min -corner $corner -group_path_count 3 -endpoint_path_count 1
   }
 
-  # Record the gate for detailed routing: setup within 5% of each period
-  # A clock over it is reported and recorded; detailed routing goes on, because the first
-  # full pass is taken to GDS and sign-off however far its timing is off.
+  # Record the gate for detailed routing: setup within 5% of each period, hold repaired
   set gate [open $flow_dir/5_groute.gate w]
   set open 0
   foreach clock [all_clocks] {
@@ -82,17 +80,28 @@ if {$step eq "global"} {
     puts $gate "$name $slack $limit $verdict"
     puts "route: $name worst setup slack $slack ps against $limit ps: $verdict"
   }
+  set hold [worst_slack -min]
+  set verdict [expr {$hold >= 0 ? "ok" : "over"}]
+  puts $gate "hold $hold 0 $verdict"
+  puts "route: worst hold slack $hold ps against 0 ps: $verdict"
   close $gate
   write_db $flow_dir/5_groute.odb
   if {$open} { puts "route: setup is beyond 5% of the period after global routing" }
 } else {
-  # Report the gate written by global routing
+  # Hold detailed routing at the gate written by global routing
+  # ROUTE_GATE=report lets a run that must reach sign-off go on, and its run record says so.
+  set override [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "report"}]
   set gate [open $flow_dir/5_groute.gate]
+  set misses {}
   while {[gets $gate line] >= 0} {
     lassign $line name slack limit verdict
-    if {$verdict ne "ok"} { puts "route: $name setup slack $slack ps is beyond $limit ps after global routing; routing goes on" }
+    if {$verdict ne "ok"} { lappend misses "$name $slack ps against $limit ps" }
   }
   close $gate
+  foreach miss $misses { puts "route: global route missed its gate: $miss" }
+  if {[llength $misses] && !$override} {
+    error "global route missed the gate for detailed routing ([llength $misses] misses); set ROUTE_GATE=report to route anyway"
+  }
   if {![grt::have_routes]} { error "5_groute.odb holds no global routes" }
 
   # Route in detail

@@ -34,7 +34,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/sums/4_cts.sum
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl
 
-# Routing; the global route records its setup gate, which detailed routing reports
+# Routing; the global route records its gate, at which detailed routing stops unless ROUTE_GATE=report
 groute: $(FLOW_DIR)/5_groute.odb
 route: $(FLOW_DIR)/5_route.odb
 
@@ -42,7 +42,7 @@ $(FLOW_DIR)/5_groute.odb $(FLOW_DIR)/5_groute.gate &: $(FLOW_DIR)/sums/5_groute.
 	FLOW_DIR=$(FLOW_DIR) ROUTE_STEP=global $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/5_groute.log flow/route.tcl
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/sums/5_route.sum
-	FLOW_DIR=$(FLOW_DIR) ROUTE_STEP=detailed $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/5_route.log flow/route.tcl
+	FLOW_DIR=$(FLOW_DIR) ROUTE_GATE=$(ROUTE_GATE) ROUTE_STEP=detailed $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/5_route.log flow/route.tcl
 
 # Timing ECO on the routed database
 eco: $(FLOW_DIR)/5_eco.odb
@@ -103,3 +103,8 @@ test-measure-broken: $(FLOW_DIR)/4_cts.odb
 .PHONY: test-scan-broken
 test-scan-broken: $(FLOW_DIR)/6_final.v
 	tests/cases/scan_broken.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_broken
+
+# Trial global route of the clock-tree database, without repair, to judge a change early
+.PHONY: groute-trial
+groute-trial: $(FLOW_DIR)/4_cts.odb
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/5_groute_trial.log scripts/groute_trial.tcl
