@@ -45,11 +45,13 @@ if {$design_input eq "1_synth.v"} {
 }
 
 # Set the wire models
+# The layer values are the platform's. The signal and clock averages are calibrated against
+# the extracted wires of clean-1: its extracted R and C over the placement estimate's length,
+# so that they carry the average detour of 1.24 on signal nets and 1.12 on clock nets. The
+# platform's signal pair and an M5 clock model were 250 ps too kind on the worst paths.
 source $platform_dir/setRC.tcl
-
-# Estimate clock wires on M5, where the trees are routed, instead of the platform's
-# average, which is nearly three times as resistive.
-set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance 0.0400 -capacitance 0.232
+set_wire_rc -clock -resistance 0.0503 -capacitance 0.195
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero.
 set_layer_rc -layer M8 -resistance 8.4e-3
