@@ -350,7 +350,7 @@ AXI4-Lite register port (east edge)
 
 A 32-bit AXI4-Lite slave on ``cfg_clk`` with 12-bit byte addresses. The ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The prot inputs are ignored.
 
-The slave takes one write and one read at a time. It accepts a write at the edge where ``axi_awvalid`` and ``axi_wvalid`` are both high and no write response is waiting, raising ``axi_awready`` and ``axi_wready`` together in that cycle, and presents the response from the next edge. Reads work the same with ``axi_arready`` and the read response. Address bits 1:0 are ignored. A write takes effect at its accepting edge, only in the bytes whose ``axi_wstrb`` bit is set. A read returns the value before its accepting edge, so a read and a write accepted at the same edge return the old value. An address that is not in the map returns ``SLVERR`` (2'b10) and reads 0. Every other response is ``OKAY``.
+The slave takes one write and one read at a time, and its ready outputs are registered. At an edge where ``axi_awvalid`` and ``axi_wvalid`` are both high, no write response is waiting and the ready outputs are low, the slave raises ``axi_awready`` and ``axi_wready`` together for one cycle. The write is accepted at the next edge, where both valid inputs are still high as AXI4-Lite requires, and the response is presented from the edge after it. A write therefore takes at least two edges from its valid inputs to its acceptance. Reads work the same with ``axi_arvalid``, ``axi_arready`` and the read response. Address bits 1:0 are ignored. A write takes effect at its accepting edge, only in the bytes whose ``axi_wstrb`` bit is set. A read returns the value before its accepting edge, so a read and a write accepted at the same edge return the old value. An address that is not in the map returns ``SLVERR`` (2'b10) and reads 0. Every other response is ``OKAY``.
 
 .. list-table:: Register map
    :header-rows: 1

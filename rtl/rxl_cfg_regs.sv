@@ -103,6 +103,8 @@ module rxl_cfg_regs (
 
   logic       write_accept;
   logic       read_accept;
+  logic       write_ready;
+  logic       read_ready;
   logic       write_response_valid;
   logic       read_response_valid;
   logic [9:0] write_word;
@@ -112,14 +114,25 @@ module rxl_cfg_regs (
   assign read_word = axi_araddr[11:2];
 
   // accept one write and one read at a time
-  assign write_accept = cfg_rst_n && axi_awvalid && axi_wvalid && !write_response_valid;
-  assign read_accept = cfg_rst_n && axi_arvalid && !read_response_valid;
+  assign write_accept = cfg_rst_n && write_ready && axi_awvalid && axi_wvalid;
+  assign read_accept = cfg_rst_n && read_ready && axi_arvalid;
 
-  // The ready outputs must rise in the cycle of the accepting edge, so they are the only AXI outputs that are not registered.
-  // They see 376 ps of the cfg_clk period between the 753 ps budgets outside.
-  assign axi_awready = write_accept;
-  assign axi_wready = write_accept;
-  assign axi_arready = read_accept;
+  // Raise each ready for one cycle after its valid inputs are seen, and accept at the next edge.
+  // A ready that answered its valid in the same cycle missed the port budgets on both sides
+  // after routing, so the ready outputs are registered as AXI4-Lite permits.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= axi_awvalid && axi_wvalid && !write_response_valid && !write_ready;
+      read_ready <= axi_arvalid && !read_response_valid && !read_ready;
+    end
+  end
+
+  assign axi_awready = write_ready && cfg_rst_n;
+  assign axi_wready = write_ready && cfg_rst_n;
+  assign axi_arready = read_ready && cfg_rst_n;
 
   // Drop the valid outputs as soon as the reset is asserted, because no response may be given during reset.
   assign axi_bvalid = write_response_valid && cfg_rst_n;

@@ -96,6 +96,10 @@ package rxl_ref_pkg;
     int granted[CHANNELS];
     int granted_pool;
 
+    // held credits spent by overruns, which the block grants again
+    longint refunded[CHANNELS];
+    longint refunded_pool;
+
     // expected outputs
     channel_beat_t expected[CHANNELS][$];
     bit [9:0] acks[$];
@@ -122,8 +126,10 @@ package rxl_ref_pkg;
       sequence_errors = '0;
       credit_errors = '0;
       granted_pool = 0;
+      refunded_pool = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         granted[c] = 0;
+        refunded[c] = 0;
         expected[c].delete();
       end
       acks.delete();
@@ -244,7 +250,7 @@ package rxl_ref_pkg;
             sequence_errors++;
             request_replay();
             state = STATE_WAIT_REPLAY;
-                return OUTCOME_SEQUENCE_ERROR;
+            return OUTCOME_SEQUENCE_ERROR;
           end
         end
         STATE_WAIT_FEC: begin
@@ -331,8 +337,20 @@ package rxl_ref_pkg;
         for (int c = 0; c < CHANNELS; c++)
           if (present[c] && granted[c] < 1)
             overrun = 1'b1;
+
+        // spend whatever the transmitter held for the dropped half
         if (overrun) begin
           credit_errors++;
+          if (granted_pool > 0) begin
+            granted_pool--;
+            refunded_pool++;
+          end
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (present[c] && granted[c] > 0) begin
+              granted[c]--;
+              refunded[c]++;
+            end
+          end
           return OUTCOME_OVERRUN;
         end
         granted_pool--;

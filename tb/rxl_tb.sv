@@ -35,6 +35,7 @@ module rxl_tb;
   localparam int READY_OFF = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_WITH_VALID = 3;
+  localparam int READY_TOGGLE = 4;
 
   typedef bit [7:0][2:0] layout_t;
 
@@ -1024,6 +1025,7 @@ module rxl_tb;
         READY_OFF: channel_ready[c] = 1'b0;
         READY_RANDOM: channel_ready[c] = chance(ready_percent[c]);
         READY_WITH_VALID: channel_ready[c] = channel_valid[c] && chance(ready_percent[c]);
+        READY_TOGGLE: channel_ready[c] = !channel_ready[c];
         default: channel_ready[c] = 1'b1;
       endcase
     end
@@ -1104,8 +1106,9 @@ module rxl_tb;
           channel_full_edge[c] = core_edge;
         model.grant(c);
         tx_holds[c]++;
-        if (grants[c] - returns[c] > limit_for_check(c))
-          fail($sformatf("channel %0d credit beyond its limit: %0d granted, %0d returned, limit %0d", c, grants[c], returns[c], limit_for_check(c)));
+        if (grants[c] - returns[c] - model.refunded[c] > limit_for_check(c))
+          fail($sformatf("channel %0d credit beyond its limit: %0d granted, %0d returned, %0d spent by overruns, limit %0d", c, grants[c],
+                         returns[c], model.refunded[c], limit_for_check(c)));
       end
     end
     if (tx_pool_credit) begin
@@ -1115,7 +1118,7 @@ module rxl_tb;
         channel_full_edge[4] = core_edge;
       model.grant_pool();
       tx_pool_holds++;
-      freeable = rows_freeable();
+      freeable = rows_freeable() + model.refunded_pool;
       if (pool_grants - freeable > limit_for_check(4))
         fail($sformatf("pool credit beyond its limit: %0d granted, at most %0d rows freed, limit %0d", pool_grants, freeable, limit_for_check(4)));
     end
@@ -1417,6 +1420,37 @@ module rxl_tb;
       fail("AXI4-Lite ready or valid output high during the cfg reset");
   endfunction
 
+  // readies that the slave may show at the next edge
+  localparam int RULE_NONE = 0;
+  localparam int RULE_DUE = 1;
+  localparam int RULE_EITHER = 2;
+
+  int write_ready_rule = RULE_NONE;
+  int read_ready_rule = RULE_NONE;
+  longint write_ready_checks = 0;
+  longint read_ready_checks = 0;
+
+  // Allow either outcome when the response leaves at the edge that samples the valid inputs, or at the
+  // end of the reset. The specification does not say whether a response is still waiting at that edge.
+  function automatic int next_ready_rule(bit valid, bit ready, bit waiting, bit handshake, bit reset_ending);
+    if (!valid || ready)
+      return RULE_NONE;
+    if (waiting && !handshake)
+      return RULE_NONE;
+    if (waiting || reset_ending)
+      return RULE_EITHER;
+    return RULE_DUE;
+  endfunction
+
+  function automatic void check_ready_rule(string names, int rule, bit ready, bit valid);
+    if (ready && rule == RULE_NONE)
+      fail($sformatf("%s high without its valid inputs at the previous edge, with the readies low and no response waiting", names));
+    if (!ready && rule == RULE_DUE)
+      fail($sformatf("%s not raised at the edge after its valid inputs were sampled with no response waiting", names));
+    if (ready && !valid)
+      fail($sformatf("testbench master withdrew its valid inputs before %s", names));
+  endfunction
+
   function automatic void cfg_sample();
     bit write_waiting;
     bit read_waiting;
@@ -1425,17 +1459,23 @@ module rxl_tb;
     bit aw_handshake;
     bit w_handshake;
     bit ar_handshake;
+    bit write_ready;
+    bit read_ready;
+    bit reset_ending;
     bit [31:0] value;
     bit exact;
 
     // track the reset port
+    reset_ending = 1'b0;
     if (!cfg_rst_n) begin
       cfg_high_count = 0;
       cfg_in_reset = 1'b1;
     end else if (cfg_high_count < 3) begin
       cfg_high_count++;
-      if (cfg_high_count == 3)
+      if (cfg_high_count == 3) begin
         cfg_in_reset = 1'b0;
+        reset_ending = 1'b1;
+      end
     end
     if (!cfg_checks_on && cfg_edge >= cfg_assert_edge + 3)
       cfg_checks_on = 1'b1;
@@ -1444,16 +1484,16 @@ module rxl_tb;
     if (cfg_in_reset) begin
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
+      write_ready_rule = RULE_NONE;
+      read_ready_rule = RULE_NONE;
       if (cfg_edge >= cfg_assert_edge + 3)
         check_axi_quiet();
       return;
     end
 
-    // write channel
+    // write response
     write_waiting = write_outstanding;
     b_handshake = axi_bvalid && axi_bready;
-    aw_handshake = axi_awvalid && axi_awready;
-    w_handshake = axi_wvalid && axi_wready;
     if (write_outstanding && cfg_edge > write_accept_edge) begin
       if (axi_bvalid !== 1'b1)
         fail("write response not presented from the edge after acceptance, or withdrawn before bready");
@@ -1464,13 +1504,18 @@ module rxl_tb;
     end
     if (b_handshake)
       write_outstanding = 1'b0;
-    if (aw_handshake != w_handshake)
-      fail("awready and wready were not raised together");
 
-    // read channel, before this edge's write takes effect
+    // write readies, raised for one cycle
+    if (axi_awready !== axi_wready)
+      fail("awready and wready were not raised together");
+    write_ready = axi_awready === 1'b1 && axi_wready === 1'b1;
+    check_ready_rule("awready and wready", write_ready_rule, write_ready, axi_awvalid && axi_wvalid);
+    aw_handshake = axi_awvalid && axi_awready;
+    w_handshake = axi_wvalid && axi_wready;
+
+    // read response, before this edge's write takes effect
     read_waiting = read_outstanding;
     r_handshake = axi_rvalid && axi_rready;
-    ar_handshake = axi_arvalid && axi_arready;
     if (read_outstanding && cfg_edge > read_accept_edge) begin
       if (axi_rvalid !== 1'b1) begin
         fail("read response not presented from the edge after acceptance, or withdrawn before rready");
@@ -1488,33 +1533,39 @@ module rxl_tb;
     end
     if (r_handshake)
       read_outstanding = 1'b0;
+
+    // read ready, raised for one cycle
+    read_ready = axi_arready === 1'b1;
+    check_ready_rule("arready", read_ready_rule, read_ready, axi_arvalid);
+    ar_handshake = axi_arvalid && axi_arready;
     if (ar_handshake) begin
       if (read_waiting && !r_handshake)
         fail("read accepted while a read response was waiting");
+      if (read_ready_rule == RULE_DUE)
+        read_ready_checks++;
       read_outstanding = 1'b1;
       read_accept_edge = cfg_edge;
       read_expected_data = register_value(axi_araddr, exact);
       read_exact = exact;
       read_expected_response = register_mapped(axi_araddr) ? 2'b00 : 2'b10;
       axi_araddr_held = axi_araddr;
-    end else if (axi_arvalid && !read_waiting) begin
-      fail("read not accepted at the first edge with arvalid and no response waiting");
     end
+    read_ready_rule = next_ready_rule(axi_arvalid, read_ready, read_waiting, r_handshake, reset_ending);
 
     // write acceptance
     if (aw_handshake && w_handshake) begin
       if (write_waiting && !b_handshake)
         fail("write accepted while a write response was waiting");
+      if (write_ready_rule == RULE_DUE)
+        write_ready_checks++;
       write_outstanding = 1'b1;
       write_accept_edge = cfg_edge;
       write_accept_core_edge = core_edge;
       write_expected_response = register_mapped(axi_awaddr) ? 2'b00 : 2'b10;
       apply_write(axi_awaddr, axi_wdata, axi_wstrb);
-    end else if (axi_awvalid && axi_wvalid && !write_waiting) begin
-      fail("write not accepted at the first edge with awvalid, wvalid and no response waiting");
     end
+    write_ready_rule = next_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_waiting, b_handshake, reset_ending);
   endfunction
-
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_sample();
@@ -1850,6 +1901,8 @@ module rxl_tb;
                      held_latency_checks, empty_latency_checks, latency_worst));
       $display("FIGURE latency_cycles %0d", latency_worst);
     end
+    note($sformatf("%0d writes and %0d reads accepted at the edge after their readies were raised", write_ready_checks,
+                   read_ready_checks));
     $display("FIGURE cycles %0d", core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1928,7 +1981,7 @@ module rxl_tb;
   // hold the core in reset while the limits are programmed, then bring the link up
   task automatic relink_with_limits(int channel_limits[4], int pool_limit);
     fork
-      core_reset(24);
+      core_reset(64);
       begin
         wait_cycles(3);
         for (int c = 0; c < CHANNELS; c++)
@@ -1937,6 +1990,8 @@ module rxl_tb;
       end
     join
     wait_link_up();
+    if (write_accept_core_edge > core_end_edge)
+      fail($sformatf("the limits were written at edge %0d, after the core reset ended at %0d", write_accept_core_edge, core_end_edge));
   endtask
 
   task automatic check_channel_settle(int channel, string when);
@@ -2256,6 +2311,7 @@ module rxl_tb;
 
   task automatic test_replay();
     error_plan_t plan;
+    int timeouts;
     flit_request_t request;
     watchdog_cycles = 20000;
     power_up(16, 8);
@@ -2342,9 +2398,14 @@ module rxl_tb;
     check_counters("after corrected copies and replays of one flit");
 
     note("phase: CRC failure that the FEC missed, WAIT_FEC timeout");
+    timeouts = fec_timeouts;
     tx_script.push_back(request_with_plan(plan_of(2'b10, FEC_NONE)));
     wait_cycles(40);
     check_status("before the timeout");
+
+    // wait for the timeout replay itself, since the tracker stays quiet until then
+    for (int i = 0; i < 4 * FEC_TIMEOUT && (fec_timeouts == timeouts || timeout_request >= 0); i++)
+      @(posedge core_clk);
     wait_quiet(1'b1);
     check_counters("after the timeout");
     if (fec_timeouts == 0)
@@ -2667,8 +2728,7 @@ module rxl_tb;
     // add a corrupted half with its corrected copy
     tx_script.push_back(request_idle_with(2'b01, FEC_CORRECTED));
 
-    // Send the overrun only on a channel whose credits are all spent. The specification does not say
-    // whether a half that finds some of its credits held spends those.
+    // add an overrun on a channel whose credits are all spent
     if (overrun_channel >= 0) begin
       if (tx_holds[overrun_channel] != 0 || tx_pool_holds != 0)
         fail($sformatf("overrun planned on channel %0d, but the transmitter holds %0d of its credits and %0d pool",
@@ -2893,6 +2953,130 @@ module rxl_tb;
     drain_full_pool("after the refill");
   endtask
 
+  // overruns with part of the credits held
+
+  task automatic overrun_case(layout_t overrun_layout, string what);
+    longint grants_before[4];
+    longint pool_before;
+    bit [15:0] errors_before;
+    int acks_before;
+    bit [3:0] held;
+    flit_request_t request;
+    check_holds($sformatf("before an overrun %s", what));
+
+    // send the half beyond its credits, then an idle half 1
+    held = layout_channels(overrun_layout);
+    for (int c = 0; c < CHANNELS; c++) begin
+      grants_before[c] = grants[c];
+      if (tx_holds[c] == 0)
+        held[c] = 1'b0;
+    end
+    pool_before = pool_grants;
+    errors_before = model.credit_errors;
+    acks_before = ack_history.size();
+    note($sformatf("phase: overrun %s, transmitter holds %0d %0d %0d %0d and %0d pool", what, tx_holds[0], tx_holds[1],
+                   tx_holds[2], tx_holds[3], tx_pool_holds));
+    request = request_of(overrun_layout, layout_empty());
+    request.payload = 2'b01;
+    request.force_send = 1'b1;
+    tx_script.push_back(request);
+    wait_quiet(1'b0);
+    wait_cycles(16);
+
+    // check the drop and the credits given back
+    if (model.credit_errors != errors_before + 16'd1)
+      fail($sformatf("the half %s was not modelled as an overrun", what));
+    if (ack_history.size() != acks_before + 1)
+      fail($sformatf("%0d acks after the overrun %s, expected 1", ack_history.size() - acks_before, what));
+    for (int c = 0; c < CHANNELS; c++)
+      if (held[c] && grants[c] - grants_before[c] != 1)
+        fail($sformatf("channel %0d granted %0d credits after the overrun %s spent its held credit, expected 1", c,
+                       grants[c] - grants_before[c], what));
+    check_holds($sformatf("after an overrun %s", what));
+    check_counters($sformatf("after an overrun %s", what));
+    note($sformatf("credits granted after the overrun %s: %0d %0d %0d %0d and %0d pool", what,
+                   grants[0] - grants_before[0], grants[1] - grants_before[1], grants[2] - grants_before[2],
+                   grants[3] - grants_before[3], pool_grants - pool_before));
+    set_ready_all(READY_ON, 100);
+    wait_quiet(1'b1);
+  endtask
+
+  task automatic overrun_partial();
+    int limits[4];
+    note("phase: overruns while the transmitter holds part of their credits");
+
+    // req spent, wrh, io and the pool held
+    limits = '{2, 64, 64, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("with a req limit of 2");
+    set_ready(0, READY_OFF, 0);
+    tx_script.push_back(request_of(layout_single(0, 3), layout_single(0, 3)));
+    wait_quiet(1'b0);
+    overrun_case(layout_list(1, 0, -1, 3, 0, -1, 1, -1), "without a req credit");
+
+    // Spend the pool with one-slot halves of a stalled channel. It reads ahead and frees rows, so keep
+    // sending until no credit comes back.
+    limits = '{64, 64, 64, 64};
+    relink_with_limits(limits, 4);
+    check_credits_settle("with a pool limit of 4");
+    set_ready(2, READY_OFF, 0);
+    exhaust_pool(2);
+    overrun_case(layout_list(0, 1, 3, -1, 1, 0, -1, 3), "without a pool credit");
+
+    // req and wrd spent, io and the pool held
+    limits = '{2, 64, 2, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("with req and wrd limits of 2");
+    set_ready(0, READY_OFF, 0);
+    set_ready(2, READY_OFF, 0);
+    tx_script.push_back(request_of(layout_list(0, 2, -1, -1, 2, -1, -1, 0), layout_list(-1, 0, 2, -1, -1, 2, 0, -1)));
+    wait_quiet(1'b0);
+    overrun_case(layout_list(2, -1, 3, 0, -1, 3, -1, 2), "without a req or wrd credit");
+
+    limits = '{64, 64, 64, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("after the partial overruns");
+  endtask
+
+  // every row of the buffer taken and freed repeatedly
+
+  task automatic cycle_rows(int rounds);
+    longint grants_before;
+    longint rows_before;
+    longint consumed;
+    longint returned;
+    int order[4];
+    restore_defaults();
+    check_credits_settle("before the row cycle");
+    grants_before = pool_grants;
+    rows_before = model.rows_accepted;
+    for (int round = 0; round < rounds; round++) begin
+      note($sformatf("phase: row cycle %0d of %0d, every pool credit spent with every ready low", round + 1, rounds));
+      set_ready_all(READY_OFF, 0);
+      fill_pool(4'hF, 1'b0, $sformatf("in row cycle %0d", round + 1));
+      if (tx_pool_holds != 0)
+        fail($sformatf("%0d pool credits left after the fill of row cycle %0d", tx_pool_holds, round + 1));
+      check_holds($sformatf("with every row taken in cycle %0d", round + 1));
+      hold_full(40, $sformatf("in row cycle %0d", round + 1));
+
+      // release the channels in a new order each time, so that rows come free in a new order
+      order = '{0, 1, 2, 3};
+      if (round % 2 == 1)
+        order = '{3, 2, 1, 0};
+      else if (round > 0)
+        order = '{1, 3, 0, 2};
+      foreach (order[i])
+        release_channel(order[i]);
+      drain_full_pool($sformatf("after row cycle %0d", round + 1));
+    end
+    consumed = model.rows_accepted - rows_before;
+    returned = pool_grants - grants_before;
+    if (returned != consumed)
+      fail($sformatf("%0d pool credits returned for %0d rows taken in the row cycle", returned, consumed));
+    else
+      note($sformatf("row cycle: %0d rows taken, %0d pool credits returned, the pool is full again", consumed, returned));
+  endtask
+
   task automatic test_credits();
     int limits[4];
     int full[4];
@@ -2900,7 +3084,7 @@ module rxl_tb;
     int channels[3];
     int helpers[3];
     flit_request_t request;
-    watchdog_cycles = 22000;
+    watchdog_cycles = 30000;
     power_up(16, 8);
     check_credits_settle("after power-up");
     for (int i = 0; i < 5; i++)
@@ -2944,6 +3128,8 @@ module rxl_tb;
     end
     full_pool_phases();
     full_buffer_verdicts();
+    cycle_rows(3);
+    overrun_partial();
 
     note("phase: straddles at a credit limit of 2");
     limits = '{64, 64, 2, 64};
@@ -3026,6 +3212,41 @@ module rxl_tb;
     finish_test();
   endtask
 
+  // slots read between writes of their own bank
+
+  function automatic layout_t hazard_layout(int channel, int bank);
+    layout_t layout;
+    int others[$];
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != channel)
+        others.push_back(c);
+    for (int k = 0; k < SLOTS; k++)
+      layout[k] = 3'(others[random_below(3)]);
+    layout[bank] = 3'(channel);
+    return layout;
+  endfunction
+
+  // Give one channel a single slot per half, always in the same bank, at the full input rate. Every bank is
+  // written once per half, so its reads fall next to writes of that bank, and the toggled and stalled
+  // ready moves them from one side of a write to the other.
+  task automatic bank_hazards();
+    for (int bank = 0; bank < SLOTS; bank++) begin
+      int channel;
+      channel = (bank + bank / CHANNELS) % CHANNELS;
+      note($sformatf("phase: channel %0d reads bank %0d between writes of that bank, ready toggled and stalled", channel, bank));
+      set_ready_all(READY_ON, 100);
+      set_ready(channel, READY_TOGGLE, 0);
+      for (int i = 0; i < 12; i++)
+        tx_script.push_back(request_of(hazard_layout(channel, bank), hazard_layout(channel, bank)));
+      wait_cycles(20);
+      set_ready(channel, READY_OFF, 0);
+      wait_cycles(16);
+      set_ready(channel, READY_RANDOM, 50);
+      wait_quiet(1'b1);
+    end
+    set_ready_all(READY_ON, 100);
+  endtask
+
   // bank conflicts with an idle channel
 
   task automatic test_conflict();
@@ -3055,10 +3276,59 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++)
       if (latency_by_channel[c] < 16)
         fail($sformatf("only %0d idle-channel latencies checked on channel %0d", latency_by_channel[c], c));
+    bank_hazards();
     finish_test();
   endtask
 
   // registers
+
+  // drive one access and record the readies at the first three cfg_clk edges
+  task automatic ready_timing_case(bit write, bit [11:0] address, output bit [2:0] ready, output bit [2:0] response_valid);
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+    if (write) begin
+      axi_awaddr = address;
+      axi_wdata = 32'hF;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_bready = 1'b1;
+    end else begin
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+      axi_rready = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      @(posedge cfg_clk);
+      ready[i] = write ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1;
+      response_valid[i] = write ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1;
+      if (ready[i]) begin
+        @(negedge core_clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  task automatic check_ready_timing();
+    bit [2:0] ready;
+    bit [2:0] response_valid;
+    string kinds[2];
+    kinds = '{"read", "write"};
+    for (int write = 0; write < 2; write++) begin
+      ready_timing_case(1'(write), ADDRESS_CTRL, ready, response_valid);
+      if (ready != 3'b010 || response_valid != 3'b100)
+        fail($sformatf("%s readies %b and response valid %b at the first three edges of the valid inputs, expected 010 and 001",
+                       kinds[write], {ready[0], ready[1], ready[2]}, {response_valid[0], response_valid[1], response_valid[2]}));
+      else
+        note($sformatf("%s ready raised at the second edge of its valid inputs for one cycle, response from the third", kinds[write]));
+    end
+  endtask
 
   task automatic test_registers();
     bit [31:0] value;
@@ -3069,6 +3339,9 @@ module rxl_tb;
     int changes;
     watchdog_cycles = 9000;
     power_up(16, 8);
+
+    note("phase: ready timing of a write and a read");
+    check_ready_timing();
 
     note("phase: reset values");
     expect_register(12'h000, ID_VALUE);
@@ -3189,7 +3462,11 @@ module rxl_tb;
     @(negedge core_clk);
     axi_awaddr = ADDRESS_LIMIT + 12'h4;
     axi_wdata = 32'd31;
-    repeat (4) @(posedge cfg_clk);
+    repeat (4) begin
+      @(posedge cfg_clk);
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0)
+        fail("awready or wready raised while a write response was waiting");
+    end
     if (write_outstanding !== 1'b1)
       fail("the first write response was not kept waiting");
     @(negedge core_clk);
@@ -3208,7 +3485,11 @@ module rxl_tb;
     do @(posedge cfg_clk); while (!axi_arready);
     @(negedge core_clk);
     axi_araddr = ADDRESS_LIMIT + 12'h4;
-    repeat (4) @(posedge cfg_clk);
+    repeat (4) begin
+      @(posedge cfg_clk);
+      if (axi_arready !== 1'b0)
+        fail("arready raised while a read response was waiting");
+    end
     @(negedge core_clk);
     axi_rready = 1'b1;
     do @(posedge cfg_clk); while (!axi_arready);
@@ -3230,7 +3511,8 @@ module rxl_tb;
       tx_not_before = capture_edge;
       tx_phase = int'(capture_edge % 2);
       tx_script.push_back(request_with_plan(plan_of(2'b01, FEC_CORRECTED)));
-      while (core_edge < clear_edge - 2)
+      // present the clear one cfg_clk edge early, because the readies follow the valid inputs by one edge
+      while (core_edge < clear_edge - 4)
         @(posedge core_clk);
       axi_write(ADDRESS_COUNTER, 32'h0, 4'hF, response, 1'b1);
       if (write_accept_core_edge != clear_edge)
@@ -3364,6 +3646,7 @@ module rxl_tb;
     bit [15:0] old_count;
     bit [1:0] response;
     longint accept_edge;
+    bit abandoned;
     string names[3];
     names = '{"core", "cfg", "both"};
     // make the counter non-zero and the block quiet
@@ -3374,7 +3657,7 @@ module rxl_tb;
     accept_edge = core_edge + 12;
     if (accept_edge % 2 == 0)
       accept_edge++;
-    while (core_edge < accept_edge - 2)
+    while (core_edge < accept_edge - 4)
       @(posedge core_clk);
     fork
       case (transfer)
@@ -3393,17 +3676,18 @@ module rxl_tb;
         endcase
       end
     join
+    abandoned = axi_abandoned;
     if (domain != 1)
       expect_first_half();
     wait_cycles(8);
-    if (transfer == 2 && !axi_abandoned && value !== old_status && value !== 32'h0)
+    if (transfer == 2 && !abandoned && value !== old_status && value !== 32'h0)
       fail($sformatf("STATUS read during a %s reset returned %h, neither %h nor 0", names[domain], value, old_status));
     read_register(ADDRESS_COUNTER, value);
     if (domain != 1 && value !== 32'h0)
       fail($sformatf("CRC_ERRORS reads %0d after a %s reset", value, names[domain]));
     if (domain == 1 && value !== 32'(old_count) && value !== 32'h0)
       fail($sformatf("CRC_ERRORS reads %0d after a cfg reset during a transfer, neither %0d nor 0", value, old_count));
-    if (domain == 1 && transfer == 0 && !axi_abandoned && value !== 32'h0)
+    if (domain == 1 && transfer == 0 && !abandoned && value !== 32'h0)
       fail("a clear that got its response was lost");
     model.crc_errors = 16'(value);
     expect_register(ADDRESS_LIMIT + 12'h4, domain == 0 && transfer == 1 ? 32'd20 : 32'd64);
@@ -3444,7 +3728,7 @@ module rxl_tb;
     for (int transfer = 0; transfer < 3; transfer++) begin
       for (int domain = 0; domain < 3; domain++) begin
         note($sformatf("phase: %s with a %s reset in each cycle", transfers[transfer], domains[domain]));
-        for (int offset = 0; offset < 4; offset++)
+        for (int offset = -2; offset < 4; offset++)
           transfer_case(transfer, domain, offset);
       end
     end
@@ -3497,6 +3781,16 @@ module rxl_tb;
       "reset_cfg": test_reset_cfg();
       "reset_min": test_reset_min();
       "random": test_random();
+      "rows", "overruns", "banks": begin
+        watchdog_cycles = 14000;
+        power_up(16, 8);
+        case (test_name)
+          "rows": cycle_rows(3);
+          "overruns": overrun_partial();
+          default: bank_hazards();
+        endcase
+        finish_test();
+      end
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("BENCH FAIL: unknown test");
