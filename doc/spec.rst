@@ -252,14 +252,14 @@ Floorplan
 
 The outline is a 1.25:1 rectangle with the long side west to east, sized for 51% utilization (standard cells and macros over the core) at the first synthesis. The macros cover 8 x 1404.5 + 4 x 234.1 = 12,172 um2. The plan estimated 7,500 um2 of logic, which gives a core of about 220 x 176 um. The outline was fixed at RTL freeze from that netlist's 6,022 um2 of standard cells. At 51%, cells and macros need 35,675 um2 of core. The core height is rounded up to 313 double rows (169.020 um), and the width of 1.25 times that is snapped to the 0.054 um site (211.302 um). With a margin of four rows (1.08 um) on every side, the die is 213.462 x 171.180 um, or 36,541 um2, which is the specification's limit on die area. The floorplan script uses these constants, so a later netlist does not move the outline.
 
-From south to north there are three regions. The PHY side along the south edge holds the ingress register, the CRC trees, the tracker and the unpacker, next to the ``phy_`` pins. The pass-through band across the middle holds the ``noc_clk`` stages: stage one against the west edge and stage two against the east edge, with the repeaters between them. The ``noc_in_`` pins take the west edge of the band and the 20 um below it, because within the band alone the input wires and the wires that leave stage one overflowed the horizontal tracks of the stage-one fence. The channel side holds the eight banks in a row, in pairs whose pin edges face a shared channel of about 14 um, with the queues, arbiters, crossbar, skid buffers and output registers between the banks and the north edge pins. Banks are oriented so that ``rd_out`` faces the crossbar.
+From south to north there are three regions. The PHY side along the south edge holds the ingress register, the CRC trees, the tracker and the unpacker, next to the ``phy_`` pins. The pass-through band across the middle holds the ``noc_clk`` stages: stage one against the west edge and stage two against the east edge, with the repeaters between them. The ``noc_in_`` pins take the west edge of the band and the 20 um below it, because within the band alone the input wires and the wires that leave stage one overflowed the horizontal tracks of the stage-one fence. The channel side holds the eight banks in a row, in pairs whose pin edges face a shared channel of about 14 um, with the queues, arbiters, crossbar, skid buffers and output registers between the banks and the north edge pins. Banks are oriented so that ``rd_out`` faces the crossbar. A corridor of 22 rows (5.94 um) separates the bank tops from the queues. Every macro blocks M2 and M4, the horizontal layers below M6, so without the corridor no horizontal M2 or M4 track crosses the channel side above the band, and the ``rd_out`` nets were routed through the band at 2.2 times their Steiner length. The corridor also gives the crossbar rows beside the ``rd_out`` pins, and leaves the PHY side 22.5 um.
 
 Signals route on M2 to M7. The power grid has M1 rails, M2 stapling, M5 and M6 straps, a macro grid that reaches the M4 supply pins of every SRAM, and straps above M7 that serve as the block's supply pins.
 
 Clock tree and scheduled arrivals
 ---------------------------------
 
-Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``. It is counted from the input of the first cell behind the clock port, because the driving cell of the constraints stands outside the block. Skew among unscheduled sinks is at most 80 ps. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from placed timing, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The SRAM clock pins are taken off the tree builder's macro tree and hung on the register tree at their planned arrival.
+Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``. It is counted from the input of the first cell behind the clock port, because the driving cell of the constraints stands outside the block. Skew among unscheduled sinks is at most 80 ps. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from the global-route slacks of the last routed build, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The banks are planned 60 to 100 ps early, because their reads into the channel slot registers missed while their write inputs kept over 180 ps. An early bank clock also eases hold at the bank inputs, since the registers that write a bank are clocked after it. The SRAM clock pins are taken off the tree builder's macro tree and hung on the leaf of the register tree nearest their planned arrival. A macro planned 30 ps or more early gets a branch of its own instead: a buffer beside the driver of the inner tree net whose arrival fits the plan, so that only that buffer loads the net. The ``noc_clk`` tree is delayed at its root to within 40 ps of the mean ``core_clk`` arrival, and at most 260 ps, because in scan shift one tester clock drives all three trees and every port is timed against their common mean.
 
 Hold buffers stay under 10% of standard-cell area and SLVT cells under 28% of cells. The HB delay cells are allowed for hold repair, since one of them does the work of two or three buffers on the 1,672 macro inputs.
 

@@ -203,6 +203,25 @@ namespace eval clock_adjust {
     return 1
   }
 
+  # Inner nets of the tree below a root net, each with the tree-buffer inputs that it drives
+  proc inner_nets {root} {
+    set inner {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+        dict lappend inner $net $iterm
+        set out [[[$iterm getInst] getFirstOutput] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+      }
+    }
+    return $inner
+  }
+
   # Leaf nets of the tree below a root net: those that drive flops
   proc leaf_nets {root} {
     set leaves {}
@@ -272,6 +291,29 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Start the noc_clk tree close to the core_clk tree
+# In scan shift one tester clock drives all three trees and every port is timed against their
+# common mean, so the noc_clk root is delayed to within 40 ps of core_clk's mean arrival, where
+# the noc_out outputs keep their hold. It stops at 260 ps, which leaves the tree's spread and
+# routing room under the 350 ps insertion limit. This tree's placement estimate was within
+# 4 ps of extraction on clean-1.
+proc mean_arrival {clock} {
+  estimate_parasitics -placement
+  set arrivals [clock_sinks::arrivals [clock_sinks::sink_pins] slow]
+  return [clock_sinks::mean [dict values [dict get $arrivals $clock]]]
+}
+for {set added 0} {$added < 12} {incr added} {
+  set target [expr {min([mean_arrival core_clk] - 40.0, 260.0)}]
+  set mean [mean_arrival noc_clk]
+  puts [format "cts: noc_clk mean arrival %.1f ps, target %.1f ps" $mean $target]
+  if {$mean > $target - 15.0} break
+  set root [[[ord::get_db_block] findBTerm noc_clk] getNet]
+  set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
+  set center [clock_adjust::center [lmap pin $loads { sta::sta_to_db_pin $pin }]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $center \
+    -buffer_name noc_clk_root_delay -net_name noc_clk_root_delay_net
+}
+
 # Hang each macro clock pin on the leaf of its register tree that comes nearest its planned arrival
 # A leaf's arrival is the mean at its registers. Leaves driven more than 60 um away are
 # passed over, and each um costs a fifth of a ps.
@@ -317,6 +359,51 @@ foreach {iterm root} $macro_clocks {
   }
   $iterm connect $best
   puts "cts: $name hung on [$best getName]"
+}
+
+# Give each macro planned early a branch of its own
+# A leaf of the balanced tree comes at most a few ps before the mean, so a macro planned 30 ps
+# or more ahead gets a buffer placed beside the driver of the inner tree net whose arrival
+# fits its plan, and only that buffer loads the net. The long wire to the macro is on the
+# buffer's own net, because macro pins hung straight on inner nets slowed every leaf below
+# them and the balancing then pulled the whole tree later (runs/closure_trials.rst).
+estimate_parasitics -placement
+foreach {iterm root} $macro_clocks {
+  set name [get_full_name [clock_sinks::sta_pin $iterm]]
+  set planned [dict get $scheduled $name]
+  if {$planned > -30.0} continue
+  set pin [$iterm getBBox]
+  worst_slack -max
+  set clock [lindex [clock_sinks::arrival [clock_sinks::sta_pin $iterm] slow] 0]
+  if {$clock eq ""} { error "$name has no propagated clock" }
+  set target [expr {[dict get $means $clock] + $planned}]
+  set best NULL
+  dict for {net loads} [clock_adjust::inner_nets $root] {
+    set driver [clock_adjust::driver_inst $net]
+    if {$driver eq "NULL"} continue
+    set times {}
+    foreach load $loads {
+      set time [lindex [clock_sinks::arrival [clock_sinks::sta_pin $load] slow] 1]
+      if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    set box [$driver getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($units)}]
+    set predicted [expr {[clock_sinks::mean $times] + 20.0 + 0.2 * $distance}]
+    set cost [expr {abs($predicted - $target)}]
+    if {$best eq "NULL" || $cost < $best_cost} { set best $net; set best_cost $cost; set best_box $box }
+  }
+  if {$best eq "NULL"} { error "no inner net of the tree serves $name" }
+  set leaf [$iterm getNet]
+  set handle [clock_sinks::sta_pin $iterm]
+  disconnect_pin [clock_adjust::sta_net $leaf] $handle
+  connect_pin [clock_adjust::sta_net $best] $handle
+  estimate_parasitics -placement
+  set location [list [expr {[$best_box xMin] / double($units)}] [expr {[$best_box yMin] / double($units)}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [clock_sinks::sta_pin $iterm]] -location $location \
+    -buffer_name clock_offset_buffer -net_name clock_offset_net
+  estimate_parasitics -placement
+  puts [format "cts: %s branches from %s, planned %.0f ps" $name [$best getName] $planned]
 }
 
 # Balance the port registers of each clock

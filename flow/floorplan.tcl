@@ -75,14 +75,21 @@ set pair_gap [expr {2 * $halo_x}]
 # The queues sit just under the north edge, the banks under them, the pass-through
 # band under the banks, and the PHY side takes the rest.
 set queue_y [expr {$core_y1 - $halo_y - $queue_height}]
-set bank_y [expr {$queue_y - 2 * $halo_y - $bank_height}]
+
+# Leave a corridor of rows between the bank tops and the queues
+# Macros block M2 and M4, the horizontal layers below M6, so with the queues right on the bank
+# halos no horizontal M2 or M4 track crossed the channel side above the band. The bank rd_out
+# nets, whose pins sit at the bank tops, then went round through the band at 2.2 times their
+# Steiner length (clean-1). The corridor takes them and the crossbar cells beside the pins.
+set corridor [expr {22 * $row_height}]
+set bank_y [expr {$queue_y - 2 * $halo_y - $corridor - $bank_height}]
 # The 576 pass-through wires run on M4 and M6, about 34 free tracks per um
 # once the M6 straps are out, so 24.3 um of band leaves them 70% of those tracks.
 set band_height [expr {90 * $row_height}]
 set band_y1 [expr {$bank_y - $halo_y}]
 set band_y0 [expr {$band_y1 - $band_height}]
-puts [format "Floorplan: PHY side %.2f um, band %.2f um, banks at %.2f um, queues at %.2f um" \
-    [expr {$band_y0 - $core_y0}] $band_height $bank_y $queue_y]
+puts [format "Floorplan: PHY side %.2f um, band %.2f um, banks at %.2f um, corridor %.2f um, queues at %.2f um" \
+    [expr {$band_y0 - $core_y0}] $band_height $bank_y $corridor $queue_y]
 
 # Place the banks
 # Each pair faces its pins into a shared channel, the left bank turned by 180

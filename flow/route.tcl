@@ -32,7 +32,11 @@ if {$step eq "global"} {
   # Route globally; congestion that remains stops the stage with its report
   pin_access
   set congestion $flow_dir/reports/5_groute_congestion.rpt
-  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+  # Give the fifth of the nets with the least slack layers by their resistance
+  # Without it the long bank-read and crossbar nets were routed on M2 and M3 and took up to
+  # 660 ps of wire (e8); with it the trial route of the same tree gained 338 ps (e9).
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose \
+      -critical_nets_percentage 20 -resistance_aware} message]} {
     write_db $flow_dir/5_groute_failed.odb
     error "global routing left overflow, see $congestion: $message"
   }

@@ -68,7 +68,7 @@ The trimming still takes hold below the margin on some paths. The fixed bound on
 Results
 -------
 
-eco-16 began at 04:08 with the stage as it now stands. Its lines up to detailed routing::
+eco-16 began at 04:08 with the sequence above. Its lines up to detailed routing::
 
     eco: routed setup -261.5 ps (TNS -35452.9) at SS, hold -85.3 ps (TNS -16097.9) at FF, 881 slew violations
     eco: hold buffers take 10.11% of the standard-cell area

@@ -38,8 +38,10 @@ proc summary {label} {
 estimate_parasitics -placement
 summary placement
 
-# Route and time the global routes
-global_route -congestion_iterations 50 -verbose
+# Route and time the global routes as the routing stage does
+# GROUTE_ARGS adds options of the router under trial.
+set extra [expr {[info exists ::env(GROUTE_ARGS)] ? $::env(GROUTE_ARGS) : ""}]
+global_route -congestion_iterations 50 -verbose -critical_nets_percentage 20 -resistance_aware {*}$extra
 estimate_parasitics -global_routing
 summary global
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout}

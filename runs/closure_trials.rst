@@ -1,0 +1,179 @@
+Closure trials at the clock-tree stage
+======================================
+
+These runs judged the first closure changes at the clock-tree stage and at a trial global route, before any of them went into a full build. Each started from a placement of the current netlist (the AXI4-Lite ready outputs registered) in the fixed outline, and ran ``flow/cts.tcl`` and ``scripts/groute_trial.tcl`` with 6 or 8 threads in a build folder of its own. The trial global route has no repair, so its slacks show the clock trees and the wires that the stage before it left.
+
+clean-1 is the reference: its tree stage spread the ``core_clk`` registers over 125 ps at SS, reported -256.8 ps of setup before repair and +10.7 ps after, and needed 2,428 hold buffers.
+
+What was tried
+--------------
+
+Four changes were tried together and then apart:
+
+- The banks planned 60 to 100 ps early (clock offset table), with each macro clock pin hung on the inner net of the register tree nearest its planned arrival where no leaf comes early enough.
+- The ``noc_clk`` root delayed towards the mean ``core_clk`` arrival, for the scan-shift output hold of ``noc_out_*``.
+- The calibrated wire models of ``runs/correlation.rst`` (signal 40 ohm/um and 0.232 fF/um, clock 50.3 ohm/um and 0.195 fF/um).
+- A corridor of 22 rows between the bank tops and the queues (``flow/floorplan.tcl``), so that horizontal M2 and M4 tracks cross the channel side and the ``rd_out`` nets need not go round through the band.
+
+A maximum wire length of 100 um for ``repair_design`` was in e1 only. The correlation study found the ``rd_out`` nets about 85 um between pins, so their loss is detour, not length, and the setting was dropped.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Changes
+     - ``core_clk`` sinks at SS after the tree (ps)
+     - Port-register error, first and last round (ps)
+     - Early leaves, first and last round (ps)
+     - Scheduled sinks, first and last round (ps)
+     - Setup before repair (ps)
+   * - clean-1
+     - none
+     - 269 to 394
+     - 45.1, 19.2
+     - 26.0, 14.5
+     - 71.1, within the window
+     - -256.8
+   * - e1
+     - offsets with inner nets, noc delay, maximum wire length
+     - 245 to 449
+     - 77.7, 25.4
+     - 62.2, 32.6
+     - 30.6 after 8 rounds
+     - -500.0
+   * - e2
+     - e1's tree changes, calibrated signal and clock models, corridor
+     - 331 to 756
+     - 216.9, 113.0
+     - 203.3, 137.3
+     - 312.9, 244.5
+     - -612.4
+   * - e3a
+     - e2 with the clock model back on M5, offsets at 0
+     - 287 to 560
+     - 45.4, 11.8
+     - 154.4, 111.1
+     - 317.0, 259.3
+     - -436.4
+   * - e3b
+     - e2 with the clock model back on M5, offsets planned
+     - 287 to 524
+     - 105.0, 38.2
+     - 99.8, 45.3
+     - 202.8, 145.1
+     - -429.1
+   * - e4
+     - e3a's placement with clean-1's tree script, offsets at 0
+     - not read
+     - 50.2, 18.3
+     - 56.2, not read
+     - 25.2 after 7 rounds
+     - not read
+   * - e5
+     - clean-1's placement with e3's tree script, offsets at 0
+     - not read
+     - 49.3, 25.7
+     - 40.0, 35.4
+     - not read
+     - not read
+
+   * - e7
+     - e3a with clean-1's leaf hanging restored, offsets at 0
+     - 354 to 429 (placement estimate after repair)
+     - not read
+     - not read
+     - 25.2 after 8 rounds
+     - -373.2 (-83.0 after repair, 107 hold buffers)
+   * - e8
+     - e7 with the banks planned early on branches of their own
+     - 242 to 462
+     - 49.8, 11.1
+     - 58.6, 20.2
+     - 200.5, 27.7
+     - -382.4 (-91.8 after repair, 112 hold buffers)
+
+e3b's trial global route was stopped before its route; with placement parasitics it gave -93.2 ps of setup and -21.6 ps of hold, with ``core_clk`` sinks from 305 to 493 ps (mean 435 ps) and ``noc_clk`` sinks at a mean of 322 ps. e4 and e5 were stopped once their balancing rounds had shown the difference.
+
+Diagnosis
+---------
+
+The calibrated clock pair is the mean of routed clock wire, most of which is leaf stubs on M2 and M3. With it the tree builder spread the ``core_clk`` sinks over 425 ps (e2), and the later balancing could not bring them back, so the clock model stays on M5, where the long branches are routed, and only the signal pair is calibrated.
+
+Hanging macro clock pins on inner nets of the tree disturbed the tree in every run that had it (e1, e3a, e3b, e5): the macro pins and their wires loaded upper-level nets, every leaf below them came later, and the balancing pulled the rest of the tree after them, so the ``core_clk`` insertion rose by 150 ps. The old hanging on leaves with the same placement (e4) balanced as clean-1 did. The inner-net hanging was therefore taken out again, and an early bank must be reached through a branch of its own that does not load the tree, which no trial here has built yet.
+
+Trial global route
+------------------
+
+e7 and e8 differ only in the bank offsets, and both were routed globally without repair. The clock figures are arrivals at SS under the global-route estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e7, offsets at 0
+     - e8, banks early
+   * - ``core_clk`` setup at SS, worst and total (ps)
+     - -553.0, -261,033
+     - -441.2, -220,444
+   * - Hold at FF, worst and total (ps)
+     - -154.6, -91,595
+     - -143.0, -43,022
+   * - ``noc_clk`` setup at SS (ps)
+     - -311.6
+     - -256.7
+   * - ``core_clk`` sinks, min / mean / max (ps)
+     - 377.0 / 445.5 / 575.9
+     - 277.9 / 455.1 / 574.6
+   * - Bank clock pins (ps)
+     - not read
+     - 278 to 401, 54 to 177 ps before the mean
+   * - Queue clock pins (ps)
+     - not read
+     - 463 to 551
+   * - ``noc_clk`` sinks, mean (ps)
+     - 281.8
+     - 282.8
+
+The early banks win 112 ps of setup and halve the hold TNS at global route, so the branches and the planned offsets stay in the flow. The achieved offsets are 54 to 177 ps early against plans of 60 and 100 ps, so they do not meet the ±15 ps target yet.
+
+Neither run is better than the last global route measured before repair, groute-5 at -408 ps (runs/cts_second.rst). The worst paths of e8 show the cause, which is the routed length of a few long nets and not the clock. A bank read (bank 0 ``rd_out[19]`` into ``gen_channel[0].egress_channel.data[19]``) spends 453 ps on the wire from the bank pin and 664 ps on a crossbar net of 72.8 fF, and the ``noc_in`` inputs carry hold cells that drive long wires (392 ps of slew). The corridor did not shorten the ``rd_out`` routes: their global-route guides add up to 2.71 times their half-perimeter against 2.78 on clean-1, although the whole global route shrank from 1,108,062 um to 1,002,709 um. The ``core_clk`` tree still grows from a mean of 391 ps at placement to 455 ps at global route, which is over the 350 ps insertion limit and leaves the ``noc_clk`` tree, held at 260 ps by its ceiling, 170 ps before the mean.
+
+Layers by resistance (e9)
+-------------------------
+
+e9 routed e8's clock-tree database again with the router's ``-critical_nets_percentage 20 -resistance_aware``, which give the fifth of the nets with the least slack their layers by resistance. Nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e8
+     - e9
+   * - ``core_clk`` setup at SS, worst and total (ps)
+     - -441.2, -220,444
+     - -103.3, -1,459
+   * - Hold at FF, worst and total (ps)
+     - -143.0, -43,022
+     - -14.7, -327
+   * - ``noc_clk`` setup at SS (ps)
+     - -256.7
+     - -102.4
+   * - ``core_clk`` sinks, min / mean / max (ps)
+     - 277.9 / 455.1 / 574.6
+     - 246.4 / 375.4 / 412.9
+   * - ``noc_clk`` / ``cfg_clk`` sinks, mean (ps)
+     - 282.8 / 265.3
+     - 260.0 / 187.0
+   * - Global-route wire (um), overflow
+     - 1,002,709, 0
+     - 932,143, 0
+
+The long nets were the cause: without the option the router put the bank-read and crossbar nets, and the clock branches, on M2 and M3 wherever tracks were free. Both the routing stage and the trial route now pass the two options. The ``core_clk`` tree at global route then comes within 16 ps of its placement estimate at the mean (375 against 391 ps) and 21 ps at the latest sink (413 against 433 ps), which is still over the 350 ps limit. The routing stage with repair (e10) was started on e8's tree with these options.
+
+What was not run
+----------------
+
+No repair at global route, detailed route or sign-off ran on these trees, so none of the figures here is a sign-off figure, and the stage's gate was not reached. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
