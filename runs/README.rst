@@ -294,3 +294,36 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 8645.1
      - 55489
      - clean_rebuild.rst
+   * - e7
+     - e13a244 with the tree of 76f46f9 and the banks at 0
+     - 4_cts and trial global route, 6 threads
+     - -553.0 (trial route, no repair)
+     - -261033
+     - -154.6
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst
+   * - e8
+     - 76f46f9 at 6 threads
+     - 4_cts and trial global route, 6 threads
+     - -441.2 (trial route, no repair)
+     - -220444
+     - -143.0
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst
+   * - e9
+     - e8 with the router options of 76f46f9
+     - trial global route of e8, 6 threads
+     - -103.3 (trial route, no repair)
+     - -1458.6
+     - -14.7
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst

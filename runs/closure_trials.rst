@@ -177,3 +177,16 @@ What was not run
 ----------------
 
 No repair at global route, detailed route or sign-off ran on these trees, so none of the figures here is a sign-off figure, and the stage's gate was not reached. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
+
+Scan-shift constraints on clean-1 (shift-sdc-1)
+-----------------------------------------------
+
+Sign-off's timing group (``signoff run --only timing``) ran on clean-1's database with a shift SDC that held ``core_rst_n`` and ``cfg_rst_n`` at 1, as the tester does through a shift, and that also timed the hold of each group of ignored outputs from a register of the tree that launches it. The removal miss of clean-1 (-100.8 ps on ``core_rst_n``, -149.7 ps on ``cfg_rst_n``) was gone::
+
+    fail pending/removal/shift/*: nothing fails under the pending row rxl_top:slack:removal/shift/*: remove the row
+
+The output part was refused by the ``sdc`` check, which reads the reference register of both delays against the mean of all registers::
+
+    fail output_delay/shift: ... noc_out_ctrl[0], noc_out_ctrl[10], noc_out_ctrl[11] and 573 more: [0.137 ...
+
+so it was taken out again, and the ignored outputs keep the chains' budget from the mean. The committed SDC holds the resets only; it was not run through sign-off again, and the ``noc_out`` output hold in shift stays open.
