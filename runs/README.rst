@@ -327,3 +327,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - e10
+     - 70b2855 on e8's tree
+     - 5_groute with repair, 8 threads
+     - -64.4
+     - -240.7
+     - -6.4
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst

@@ -173,10 +173,49 @@ e9 routed e8's clock-tree database again with the router's ``-critical_nets_perc
 
 The long nets were the cause: without the option the router put the bank-read and crossbar nets, and the clock branches, on M2 and M3 wherever tracks were free. Both the routing stage and the trial route now pass the two options. The ``core_clk`` tree at global route then comes within 16 ps of its placement estimate at the mean (375 against 391 ps) and 21 ps at the latest sink (413 against 433 ps), which is still over the 350 ps limit. The routing stage with repair (e10) was started on e8's tree with these options.
 
+Routing stage on e8's tree (e10)
+--------------------------------
+
+e10 ran the routing stage's global step (``flow/route.tcl`` with ``ROUTE_STEP=global``, 8 threads) on e8's clock-tree database, with the resistance-aware layers of e9 and the stage's own repair. It took 24 minutes, against 77 on clean-1::
+
+    [INFO RSZ-0034] Found 177 slew violations.
+    [INFO RSZ-0038] Inserted 286 buffers in 177 nets.
+    [INFO RSZ-0094] Found 47 endpoints with setup violations.
+    [INFO RSZ-0046] Found 544 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    route: core_clk worst setup slack -64.374176 ps against -47.05880125 ps: over
+    route: cfg_clk worst setup slack 194.345215 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 31.561754 ps against -50.0 ps: ok
+    route: worst hold slack -6.399020228176854 ps against 0 ps: over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route after repair
+     - clean-1
+     - e10
+   * - ``core_clk`` setup at SS, worst and total (ps)
+     - -282.3, -38,113
+     - -64.4, -240.7
+   * - ``cfg_clk`` / ``noc_clk`` setup at SS (ps)
+     - -19.8 / -24.4
+     - +194.3 / +31.6
+   * - Hold, worst (ps)
+     - -114.3
+     - -6.4 (a scan path into ``bank_arbiter.grant_select[9]``)
+   * - Overflow, wire (um)
+     - 0, 1,108,062
+     - 0, 943,263
+   * - Stage time (min)
+     - 77
+     - 24
+
+Setup repair reached +10.4 ps on its own estimate, and the incremental route that follows it left -64.4 ps, so the gate is missed by 17 ps on setup and 6.4 ps on hold. Detailed routing of e10 was started with ``ROUTE_GATE=report`` to measure how the new layers correlate after routing, and the reference build at 8 threads was started through global routing beside it.
+
 What was not run
 ----------------
 
-No repair at global route, detailed route or sign-off ran on these trees, so none of the figures here is a sign-off figure, and the stage's gate was not reached. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
+Only e10 had repair at global route, and no detailed route or sign-off finished on these trees before this record, so none of the figures here is a sign-off figure. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
 
 Scan-shift constraints on clean-1 (shift-sdc-1)
 -----------------------------------------------
