@@ -16,7 +16,9 @@ help:
 	@echo "make synth       ORFS synthesis to $(FLOW_DIR)/1_synth.v"
 	@echo "make place       floorplan, power grid, scan, placement to $(FLOW_DIR)/3_place.odb"
 	@echo "make early       sign-off's early checks on the placed database"
+	@echo "make groute-trial a global route of the clock-tree database without repair"
 	@echo "make final       clock trees, routing, fill, GDS and hand-off views"
+	@echo "make check-views the hand-off views against the final database"
 	@echo "make signoff     everything from a clean checkout, then sign-off and the project's own scripts"
 	@echo "make ci          what CI runs"
 
