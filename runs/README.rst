@@ -338,3 +338,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - groute-8
+     - ac2e1ba (``make groute`` at 8 threads)
+     - 5_groute with repair; the gate stopped detailed routing on hold
+     - +11.8
+     - 0
+     - -8.2
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst

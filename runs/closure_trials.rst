@@ -212,6 +212,18 @@ e10 ran the routing stage's global step (``flow/route.tcl`` with ``ROUTE_STEP=gl
 
 Setup repair reached +10.4 ps on its own estimate, and the incremental route that follows it left -64.4 ps, so the gate is missed by 17 ps on setup and 6.4 ps on hold. Detailed routing of e10 was started with ``ROUTE_GATE=report`` to measure how the new layers correlate after routing, and the reference build at 8 threads was started through global routing beside it.
 
+Reference build through global routing (groute-8)
+--------------------------------------------------
+
+``make FLOW_THREADS=8 groute`` then rebuilt the flow from the committed files (ac2e1ba) in the main build folder, from the floorplan to the routing stage's global step, all at 8 threads. Its placement equals e8's (the same branches were chosen), its tree stage took 25 minutes and its global step 23::
+
+    route: core_clk worst setup slack 11.800006 ps against -47.05880125 ps: ok
+    route: cfg_clk worst setup slack 193.369934 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 13.383516 ps against -50.0 ps: ok
+    route: worst hold slack -8.15003623403675 ps against 0 ps: over
+
+Setup meets at SS with no negative slack left, on 936,176 um of global routes with no overflow. Hold misses by 8.2 ps on one scan path into ``bank_arbiter.grant_select[9]`` (RSZ-0064), which has no setup slack to give, so the gate stops detailed routing there. This is the first database that ``make`` rebuilds at the pinned thread count with setup met at global route; clean-1 was at -282.3 ps and -114.3 ps of hold at the same point.
+
 What was not run
 ----------------
 

@@ -6,7 +6,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 The block is **not signed off**. `make signoff` has run from a clean checkout to its verdict in both modes (run clean-1; record `runs/clean_rebuild.rst`). Its first sign-off run (signoff-6) failed on pending rows written for route-3; with the pending list rewritten from it, the repeated run (signoff-7, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 24 checks passed and slack, clocks and electrical open; a third `make signoff` in the same clone at c3f8ea7 rebuilt nothing and gave the same verdict, with scan shift and the reset check passing and the clock measurements failing. The block routes with no violation, and DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass, while timing stays open. On clean-1 setup misses by 204.8 ps at SS and hold by 104.5 ps at FF, and the routed clock trees miss their insertion-delay, skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause. The best database made here is route-3 (route-1's routed database with the ECO's threshold-voltage swaps; signoff-5, `runs/route_first.rst`): setup -135.1 ps at SS, hold -52.9 ps at FF. It came from stages run with 6, 12 and 8 threads, and a rebuild at the default 8 threads does not reproduce it.
 
-Work since clean-1 has not yet been through `make signoff`, so the figures of the table below still come from clean-1 unless a row says otherwise. The die and core are now fixed at the figures of RTL freeze, as the specification's die-area limit (36,541 um2) requires. The AXI4-Lite ready outputs are registered (e13a244). The scan-shift constraints hold both resets released, as the test procedure does, and sign-off's timing group on clean-1's database then finds no removal miss (shift-sdc-1). The signal wire model is calibrated against clean-1's extraction (`runs/correlation.rst`). The banks are clocked early on branches of their own, and the global route gives the critical nets their layers by resistance. At a trial global route of the new clock tree, without repair, that brought setup from -441 to -103 ps at SS and hold from -143 to -15 ps at FF (e8 and e9), and the routing stage's global step with repair ended at -64.4 ps of setup (TNS -0.24 ns) and -6.4 ps of hold, against -282.3 ps and -114.3 ps on clean-1, with no overflow (e10, `runs/closure_trials.rst`). That misses the gate for detailed routing by 17 ps of setup and 6.4 ps of hold, and it ran on a tree built at 6 threads, so it is not yet a database that `make` rebuilds. A buffering ECO on the routed database did not route clean and is not in the flow (`runs/eco_buffers.rst`). The hand-off views were checked against clean-1's database: layout, netlist and constraints agree, and the timing models do not (`runs/handoff_views.rst`).
+Work since clean-1 has not yet been through `make signoff`, so the figures of the table below still come from clean-1 unless a row says otherwise. The die and core are now fixed at the figures of RTL freeze, as the specification's die-area limit (36,541 um2) requires. The AXI4-Lite ready outputs are registered (e13a244). The scan-shift constraints hold both resets released, as the test procedure does, and sign-off's timing group on clean-1's database then finds no removal miss (shift-sdc-1). The signal wire model is calibrated against clean-1's extraction (`runs/correlation.rst`). The banks are clocked early on branches of their own, and the global route gives the critical nets their layers by resistance. At a trial global route of the new clock tree, without repair, that brought setup from -441 to -103 ps at SS and hold from -143 to -15 ps at FF (e8 and e9), and the routing stage's global step with repair ended at -64.4 ps of setup (TNS -0.24 ns) and -6.4 ps of hold, against -282.3 ps and -114.3 ps on clean-1, with no overflow (e10, `runs/closure_trials.rst`). That run used a tree built at 6 threads. The same flow rebuilt by `make groute` at 8 threads from ac2e1ba (groute-8) meets setup at global route (+11.8 ps at SS, no negative slack) and misses hold by 8.2 ps on one scan path, which the gate for detailed routing does not allow, so no routed database of the new flow exists yet. A buffering ECO on the routed database did not route clean and is not in the flow (`runs/eco_buffers.rst`). The hand-off views were checked against clean-1's database: layout, netlist and constraints agree, and the timing models do not (`runs/handoff_views.rst`).
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -31,7 +31,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | `cfg_clk` / `noc_clk` setup at SS, placed | slack at least 0 | +147.9 / +240.1 ps | trial-6 |
 | Hold after the tree | slack at least 0 | +0.36 ps | cts-5 |
 | Global routing overflow | 0 | 0 (11 minutes, 40.7% of resources); trial route of the new tree 0 (932,143 um of wire) | groute-5, e9 |
-| Setup and hold at SS and FF, global-route parasitics | slack at least 0 | setup -259.05 ps (TNS -37.6 ns), hold -61.19 ps after repair. New tree and layers: setup -103.3 ps, hold -14.7 ps before repair (e9); -64.4 ps (TNS -0.24 ns) and -6.4 ps after the stage's repair (e10) | groute-5, e9, e10 |
+| Setup and hold at SS and FF, global-route parasitics | slack at least 0 | setup -259.05 ps (TNS -37.6 ns), hold -61.19 ps after repair. New tree and layers: setup -103.3 ps, hold -14.7 ps before repair (e9); rebuilt by `make` at 8 threads, setup +11.8 ps (met) and hold -8.2 ps (fails) after the stage's repair | groute-5, e9, groute-8 |
 | Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.9 um2), fixed in the floorplan; 51.0% at synthesis of the current netlist, 54.8% placed on clean-1 | ce87f16, clean-1 |
 | Insertion delay, `core_clk` and `noc_clk` | at most 350 ps | core 459.9 ps at SS, 365.4 at FF (fails); noc 148.9 at SS, 115.3 at FF. route-3: core 421.2 at SS (fails), 328.5 at FF; noc 148.4, 114.7 (placement estimate at cts-5: core 340.0 at SS) | clean-1, route-3 |
 | Skew among unscheduled sinks | at most 80 ps | core 203.8 ps at SS, 188.9 at FF; cfg 194.9 at SS, 221.4 at FF (fail); noc 26.4, 25.9. route-3: core 149.3 / 137.5, cfg 180.2 / 163.9 (fail), noc 30.1 / 28.7 (cts-5 estimate: core 72.8, cfg 61.2, noc 24.1) | clean-1, route-3 |
