@@ -349,3 +349,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - route-4
+     - 70b2855 on e8's tree (e10's global routes)
+     - 5_route with ROUTE_GATE=report, extracted and timed
+     - -77.7
+     - -352.7
+     - -11.8
+     - 0
+     - 5 Metal Spacing
+     - not counted
+     - not counted
+     - closure_trials.rst

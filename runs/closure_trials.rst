@@ -212,6 +212,39 @@ e10 ran the routing stage's global step (``flow/route.tcl`` with ``ROUTE_STEP=gl
 
 Setup repair reached +10.4 ps on its own estimate, and the incremental route that follows it left -64.4 ps, so the gate is missed by 17 ps on setup and 6.4 ps on hold. Detailed routing of e10 was started with ``ROUTE_GATE=report`` to measure how the new layers correlate after routing, and the reference build at 8 threads was started through global routing beside it.
 
+Detailed route of e10 (route-4)
+-------------------------------
+
+e10's global routes were routed in detail with ``ROUTE_GATE=report`` (7 threads), because the run was meant to measure how the resistance-aware layers hold after routing, not to reach sign-off. The router stopped with 5 Metal Spacing violations and no antenna violation::
+
+    route: 5 routing violations left
+
+The routed database was extracted with the flow's rules and timed in a session of its own (the ECO stage's extraction and verification modes), with one SPEF for both corners::
+
+    eco-verify: -77.657 -352.675 -11.829 -155.708
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-1, routed
+     - route-4, routed
+     - route-4 at global route (e10)
+   * - Setup at SS, worst and total (ps)
+     - -261.5, -35,453
+     - -77.7, -352.7
+     - -64.4, -240.7
+   * - Hold at FF, worst and total (ps)
+     - -85.3, -16,098
+     - -11.8, -155.7
+     - -6.4, not read
+   * - Routing violations
+     - 0
+     - 5 (Metal Spacing)
+     - not routed
+
+Global route and extraction now agree within 13 ps on setup and 5 ps on hold, where clean-1's placement estimate was 252 ps too kind. route-4 is not a database that ``make`` rebuilds (its tree was built at 6 threads), and its 5 spacing violations, its timing and the rest of sign-off stay unjudged.
+
 Reference build through global routing (groute-8)
 --------------------------------------------------
 
@@ -227,7 +260,7 @@ Setup meets at SS with no negative slack left, on 936,176 um of global routes wi
 What was not run
 ----------------
 
-Only e10 had repair at global route, and no detailed route or sign-off finished on these trees before this record, so none of the figures here is a sign-off figure. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
+Only e10 had repair at global route and only route-4 a detailed route, and no sign-off ran on these trees, so none of the figures here is a sign-off figure. The trials ran with 6 threads, not the flow's 8, so their databases are not what ``make`` rebuilds.
 
 Scan-shift constraints on clean-1 (shift-sdc-1)
 -----------------------------------------------

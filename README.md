@@ -6,7 +6,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 The block is **not signed off**. `make signoff` has run from a clean checkout to its verdict in both modes (run clean-1; record `runs/clean_rebuild.rst`). Its first sign-off run (signoff-6) failed on pending rows written for route-3; with the pending list rewritten from it, the repeated run (signoff-7, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 24 checks passed and slack, clocks and electrical open; a third `make signoff` in the same clone at c3f8ea7 rebuilt nothing and gave the same verdict, with scan shift and the reset check passing and the clock measurements failing. The block routes with no violation, and DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass, while timing stays open. On clean-1 setup misses by 204.8 ps at SS and hold by 104.5 ps at FF, and the routed clock trees miss their insertion-delay, skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause. The best database made here is route-3 (route-1's routed database with the ECO's threshold-voltage swaps; signoff-5, `runs/route_first.rst`): setup -135.1 ps at SS, hold -52.9 ps at FF. It came from stages run with 6, 12 and 8 threads, and a rebuild at the default 8 threads does not reproduce it.
 
-Work since clean-1 has not yet been through `make signoff`, so the figures of the table below still come from clean-1 unless a row says otherwise. The die and core are now fixed at the figures of RTL freeze, as the specification's die-area limit (36,541 um2) requires. The AXI4-Lite ready outputs are registered (e13a244). The scan-shift constraints hold both resets released, as the test procedure does, and sign-off's timing group on clean-1's database then finds no removal miss (shift-sdc-1). The signal wire model is calibrated against clean-1's extraction (`runs/correlation.rst`). The banks are clocked early on branches of their own, and the global route gives the critical nets their layers by resistance. At a trial global route of the new clock tree, without repair, that brought setup from -441 to -103 ps at SS and hold from -143 to -15 ps at FF (e8 and e9), and the routing stage's global step with repair ended at -64.4 ps of setup (TNS -0.24 ns) and -6.4 ps of hold, against -282.3 ps and -114.3 ps on clean-1, with no overflow (e10, `runs/closure_trials.rst`). That run used a tree built at 6 threads. The same flow rebuilt by `make groute` at 8 threads from ac2e1ba (groute-8) meets setup at global route (+11.8 ps at SS, no negative slack) and misses hold by 8.2 ps on one scan path, which the gate for detailed routing does not allow, so no routed database of the new flow exists yet. A buffering ECO on the routed database did not route clean and is not in the flow (`runs/eco_buffers.rst`). The hand-off views were checked against clean-1's database: layout, netlist and constraints agree, and the timing models do not (`runs/handoff_views.rst`).
+Work since clean-1 has not yet been through `make signoff`, so the figures of the table below still come from clean-1 unless a row says otherwise. The die and core are now fixed at the figures of RTL freeze, as the specification's die-area limit (36,541 um2) requires. The AXI4-Lite ready outputs are registered (e13a244). The scan-shift constraints hold both resets released, as the test procedure does, and sign-off's timing group on clean-1's database then finds no removal miss (shift-sdc-1). The signal wire model is calibrated against clean-1's extraction (`runs/correlation.rst`). The banks are clocked early on branches of their own, and the global route gives the critical nets their layers by resistance. At a trial global route of the new clock tree, without repair, that brought setup from -441 to -103 ps at SS and hold from -143 to -15 ps at FF (e8 and e9), and the routing stage's global step with repair ended at -64.4 ps of setup (TNS -0.24 ns) and -6.4 ps of hold, against -282.3 ps and -114.3 ps on clean-1, with no overflow (e10, `runs/closure_trials.rst`). That run used a tree built at 6 threads. The same flow rebuilt by `make groute` at 8 threads from ac2e1ba (groute-8) meets setup at global route (+11.8 ps at SS, no negative slack) and misses hold by 8.2 ps on one scan path, which the gate for detailed routing does not allow, so no routed database that `make` rebuilds exists yet. e10's global routes, routed in detail to measure the correlation (route-4), gave -77.7 ps of setup and -11.8 ps of hold after extraction, within 13 and 5 ps of their global route, against -261.5 and -85.3 ps routed on clean-1, with 5 spacing violations left. A buffering ECO on the routed database did not route clean and is not in the flow (`runs/eco_buffers.rst`). The hand-off views were checked against clean-1's database: layout, netlist and constraints agree, and the timing models do not (`runs/handoff_views.rst`).
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
