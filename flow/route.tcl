@@ -42,19 +42,55 @@ if {$step eq "global"} {
   }
 
   # Repair on the global routes
+  # Slew keeps a fifth of its limit: routed in detail, clean-1 had 866 pins over the slow
+  # limit where its global routes showed almost none. On groute-8 the margin took 151 buffers
+  # in 95 nets, with no change to setup or hold (slew-margin-1).
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20
   global_route -start_incremental
   join_fences
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 10 -skip_last_gasp
-  repair_timing -hold -hold_margin 5
+  # Hold keeps 15 ps: with 5 ps, routing in detail turned -6.4 ps at global route into -11.8 ps
+  # with 155.7 ps of negative slack over many endpoints (route-4). 15 ps took groute-8's hold
+  # from -8.1 to +9.0 ps with 1,342 more buffers and no loss of setup (hold-margin-1).
+  repair_timing -hold -hold_margin 15
   global_route -start_incremental
   join_fences
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
+
+  # Mend the hold endpoints that repair left under 5 ps (RSZ-0064) with a delay cell before
+  # the load pin alone. groute-8 left one such scan input, which a delay cell took from -8.1
+  # to +4.2 ps with no change to setup.
+  estimate_parasitics -global_routing
+  # The endpoints are read in full before the first insertion, which renews the timing graph.
+  set mends {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 5] {
+    set endpoint [get_property $path_end endpoint]
+    set name [get_full_name $endpoint]
+    set slack [get_property $path_end slack]
+    if {[sta::sta_to_db_pin $endpoint] eq "NULL"} {
+      puts [format "route: hold at port %s stays at %.1f ps" $name $slack]
+    } else {
+      lappend mends $name $slack
+    }
+  }
+  if {[llength $mends]} {
+    global_route -start_incremental
+    set index 0
+    foreach {load slack} $mends {
+      puts [format "route: hold mend before %s at %.1f ps" $load $slack]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $load] -buffer_name hold_mend_$index
+      incr index
+    }
+    join_fences
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+  }
 
   # Repair antennas on the global routes
   repair_antennas -iterations 5 -ratio_margin 20
