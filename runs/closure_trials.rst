@@ -257,6 +257,43 @@ Reference build through global routing (groute-8)
 
 Setup meets at SS with no negative slack left, on 936,176 um of global routes with no overflow. Hold misses by 8.2 ps on one scan path into ``bank_arbiter.grant_select[9]`` (RSZ-0064), which has no setup slack to give, so the gate stops detailed routing there. This is the first database that ``make`` rebuilds at the pinned thread count with setup met at global route; clean-1 was at -282.3 ps and -114.3 ps of hold at the same point.
 
+Hold and slew margins at global route (hold-mend-1, hold-margin-1, slew-margin-1)
+---------------------------------------------------------------------------------
+
+Three sessions read groute-8's global-route database at 4 and 3 threads, with the routing stage's constraints and global-route parasitics, and tried the commands that the routing stage now runs. None of them was routed in detail.
+
+The scan input that hold repair left (RSZ-0064) is fed straight from ``unpacker.entry_all_held[1]``, 52 ps earlier on the tree. ``insert_buffer -load_pins`` with one ``HB1xp67`` before that pin alone took it from -8.1 to +4.2 ps with setup unchanged at +11.8 ps (hold-mend-1). The command crashes in the detailed placer (``dpl::Opendp::pointOffMacro``) unless ``detailed_placement`` has run earlier in the session, which the routing stage does.
+
+route-4 had shown that a 5 ps hold margin at global route leaves many endpoints a few ps short once routed (-6.4 ps became -11.8 ps, and -155.7 ps in total). ``repair_timing -hold -hold_margin 15`` on groute-8 found 2,530 endpoints under the margin and inserted 1,342 hold buffers. Hold ended at +9.0 ps, setup stayed at +11.8 ps with no negative slack, and no endpoint was left under 5 ps for the mend (hold-margin-1). groute-8 had 4,386 hold buffers, 5.5% of the standard-cell area, so the share stays well under its 10% limit.
+
+clean-1 routed with 866 signal pins over the slew limit at SS, where its global routes showed few. On groute-8 the global-route estimate showed 6. ``repair_design -slew_margin 20`` repaired 109 nets with 151 buffers and 19 resized cells, and left setup and hold unchanged (slew-margin-1).
+
+.. list-table:: groute-8's global-route database, one change at a time
+   :header-rows: 1
+
+   * - Trial
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells added
+   * - groute-8 as routed globally
+     - +11.8
+     - -8.1
+     - none
+   * - hold-mend-1
+     - +11.8
+     - +4.2
+     - 1 delay cell
+   * - hold-margin-1
+     - +11.8
+     - +9.0
+     - 1,342 hold buffers
+   * - slew-margin-1
+     - +11.8
+     - -8.1
+     - 151 buffers
+
+The routing stage now repairs slew with a 20% margin, hold with 15 ps, and puts a delay cell before each load pin still under 5 ps (54bf6ea). Their joint effect is measured by the clean rebuild that follows.
+
 What was not run
 ----------------
 
