@@ -16,10 +16,13 @@ namespace eval clock_adjust {
   }
 
   # Balancing buffers from the least delay to the most, so that a group moves in steps of a few ps
+  # Every step drives a leaf of about 35 clock pins within 60 ps of slew at TT. The delay comes
+  # from the threshold voltage, not from a weak drive: the BUFx2 and BUFx3 steps of the first
+  # ladder left 970 clock pins over 60 ps at TT on groute-8 (clock-slew-1). A group that needs
+  # more than the last step gets a second buffer.
   variable ladder {
-    BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
-    BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
-    BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_R
   }
 
   proc db_pin {pin} { return [sta::sta_to_db_pin $pin] }
