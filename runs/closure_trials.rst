@@ -294,6 +294,48 @@ clean-1 routed with 866 signal pins over the slew limit at SS, where its global 
 
 The routing stage now repairs slew with a 20% margin, hold with 15 ps, and puts a delay cell before each load pin still under 5 ps (54bf6ea). Their joint effect is measured by the clean rebuild that follows.
 
+Clock-pin slew at TT (clock-slew-1)
+-----------------------------------
+
+Sign-off limits the slew at every clock pin to 60 ps at TT, and clean-1 had 438 pins over it. A session that read the kit's TT Liberty with groute-8's global routes counted 974 clock pins over 60 ps, and 970 of them sat behind the tree stage's own balancing buffers (``clock_balance_*`` and ``clock_skew_*``)::
+
+    clock_balance BUFx3_ASAP7_75t_L 404
+    clock_skew BUFx2_ASAP7_75t_L 225
+    clock_skew BUFx2_ASAP7_75t_R 191
+    clock_balance BUFx3_ASAP7_75t_SL 86
+    clock_balance BUFx2_ASAP7_75t_L 64
+
+The balancing steps add delay by stepping a group's buffer down a ladder that ended in BUFx3 and BUFx2 cells, and those drive a leaf of 20 to 37 flops with 80 to 160 ps of slew at TT (the kit's tables at 35 fF). The ladder now holds only strong cells, and the delay comes from the threshold voltage: BUFx12f SL, BUFx12f L, BUFx6f SL, BUFx12f R, BUFx6f L and BUFx10 R, 24 to 45 ps at TT and 32 to 62 ps at SS with at most 39 ps of slew at TT. A group that needs more delay gets a second buffer, which the steering already did at the end of the ladder.
+
+The tree stage ran again at 4 threads on groute-8's placement with the new ladder (clock-slew-1), and the same counting session read both tree databases with placement parasitics:
+
+.. list-table:: Tree stage, groute-8's placement, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - groute-8 (old ladder)
+     - clock-slew-1 (new ladder)
+   * - Clock pins over 60 ps at TT
+     - 1,146 of 9,370
+     - 31 of 9,370
+   * - core_clk insertion at SS, latest (ps)
+     - 424.2
+     - 424.2
+   * - core_clk skew at FF, unscheduled sinks (ps)
+     - 56.9
+     - 56.9
+   * - noc_clk port-register spread at SS (ps)
+     - 28.2
+     - 29.6
+   * - Setup at SS after the stage's repair, worst and total (ps)
+     - -94.4, -10,853
+     - -95.4, -3,799
+   * - Hold at FF after the stage's repair (ps)
+     - -16.0
+     - -5.2
+
+The 31 pins left are ``noc_pipe.out_data`` flops at 60.2 to 60.9 ps on one leaf of ``noc_clk``. The stage's insertion delay and skew are unchanged, and its TNS after repair is a third of before. The new ladder is in 5d3d1e9. It was not routed in this trial, and the counts are placement estimates, which routing makes worse.
+
 What was not run
 ----------------
 
