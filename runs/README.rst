@@ -360,3 +360,25 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - hold-mend-1, hold-margin-1, slew-margin-1
+     - 54bf6ea (sessions on groute-8's global routes)
+     - 5_groute, repair commands one at a time, not routed
+     - +11.8
+     - 0
+     - +4.2 / +9.0 / -8.1
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst
+   * - clock-slew-1
+     - 5d3d1e9 (tree stage at 4 threads on groute-8's placement)
+     - 4_cts
+     - -95.4
+     - -3799.0
+     - -5.2
+     - not run
+     - not run
+     - 20518
+     - not counted
+     - closure_trials.rst
