@@ -37,9 +37,6 @@ proc read_kit_liberty {process} {
 
 # Read a port's slack in ps, empty where untimed
 proc port_slack {port side} {
-  # An unused port has no path, and OpenSTA still reads a slack on its own pin
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} { return {} }
   set value [get_property $port slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e6} { return {} }
   return $value

@@ -3,7 +3,9 @@
 
 Reads the flat port slacks that 'make check-views' writes (flat_slow.tsv and flat_fast.tsv:
 port, setup slack, hold slack, in ps) and prints the worst setup and hold slack of each
-interface at both corners as an RST table, with the worst port of each.
+interface at both corners as an RST table, with the worst port of each. Ports that no cell
+of the final netlist reads or drives are left out and named, because OpenSTA still reports a
+slack on their own pin.
 """
 import re
 import sys
@@ -38,6 +40,11 @@ def read(path):
     return ports
 
 
+def connected(netlist):
+    text = Path(netlist).read_text()
+    return set(re.findall(r"\.\w+\(\s*([^()\s]+)\s*\)", text))
+
+
 def group_of(name):
     for label, direction, pattern in GROUPS:
         if not re.match(pattern, name):
@@ -54,14 +61,20 @@ def worst(values):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: port_slacks.py VIEWS_DIR RUN")
-    views, run = Path(sys.argv[1]), sys.argv[2]
+    if len(sys.argv) != 4:
+        sys.exit("usage: port_slacks.py VIEWS_DIR NETLIST RUN")
+    views, netlist, run = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
     corners = {corner: read(views / f"flat_{corner}.tsv") for corner in ("slow", "fast")}
+    used = connected(netlist)
+    unused = sorted(name for name in corners["slow"] if name not in used and name.replace("\\", "") not in used)
+    for corner in corners.values():
+        for name in unused:
+            corner.pop(name, None)
     print(f"Port slacks by interface, flat timing of {run} (written by scripts/port_slacks.py)")
     unmatched = sorted(name for name in corners["slow"] if group_of(name) is None)
     if unmatched:
         sys.exit(f"port_slacks: {len(unmatched)} ports match no interface, the first {unmatched[0]}")
+    print(f"Left out, read or driven by no cell: {', '.join(unused) or 'none'}")
     print()
     print(".. list-table::\n   :header-rows: 1\n")
     print("   * - Ports\n     - Setup slack, SS / FF (ps)\n     - Hold slack, SS / FF (ps)\n     - Worst ports")
@@ -76,6 +89,8 @@ def main():
             for corner in ("slow", "fast"):
                 found = worst([(slack[index], name) for name, slack in corners[corner].items() if group_of(name) == label])
                 if found is None:
+                    if side == "setup":
+                        sys.exit(f"port_slacks: no {side} slack for {label} at {corner}")
                     figures.append("none")
                 else:
                     figures.append(f"{found[0]:.1f}")
