@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only.
+Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Release 1.0 is clean-2.
 
 One row for each run that reached a stage worth keeping. WNS and TNS are setup at the slow corner on ``core_clk`` (the worst clock), with ideal clocks before the tree. Hold is the worst hold slack at the fast corner once the tree exists. Cells are the placed standard cells without taps and macros. Each run that decided something has a record beside this file.
 
@@ -382,3 +382,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 20518
      - not counted
      - closure_trials.rst
+   * - clean-2 (release 1.0)
+     - 5d3d1e9 (``make signoff`` in a clean clone at 8 threads)
+     - 6_final, signoff-8 and signoff-9, release-1
+     - -19.2 (``noc_clk`` -68.4)
+     - -217.5 (every clock)
+     - -5.6 func, -18.8 shift
+     - 0
+     - 0 in sign-off (the router's report: 5 Metal Spacing)
+     - 8544.0
+     - 54563
+     - clean_rebuild.rst

@@ -1,10 +1,159 @@
-Clean rebuild with ``make signoff`` (clean-1)
-============================================
+Clean rebuilds with ``make signoff``
+=====================================
+
+Release 1.0 (clean-2)
+---------------------
+
+Run clean-2 is ``make FLOW_THREADS=8 signoff`` in a fresh clone of 5d3d1e9 with an empty ``build/``, from synthesis to GDS, the full sign-off run in both modes (signoff-8), the project's measurements, the scan shift simulation and the four-state reset check. Two earlier starts in the same session were stopped before detailed routing and left nothing: one at 43214bb in the tree stage, once the routing stage's margins were found (54bf6ea), and one at 54bf6ea in global routing, once the balancing ladder was found to cause almost every clock-slew miss (5d3d1e9, ``runs/closure_trials.rst``).
+
+Stage times, beside trials at 3 and 4 threads on the same machine: synthesis to placement 10 minutes, clock trees 34, global route with repair 64 (25 of them in hold repair with its 15 ps margin), detailed route 93, ECO 6, finishing, views and constraints 10, sign-off 24.
+
+Global route met the gate for detailed routing, so no override was used in the stage itself (``make signoff`` still passes ``ROUTE_GATE=report``)::
+
+    route: core_clk worst setup slack -21.308510 ps against -47.05880125 ps: ok
+    route: cfg_clk worst setup slack 192.390274 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack -13.354428 ps against -50.0 ps: ok
+    route: worst hold slack 9.313494457341632 ps against 0 ps: ok
+
+Setup repair had reached +10.8 ps. Hold repair found 3,184 endpoints under its 15 ps margin (worst -38.8 ps) and ended at +9.3 ps; the cells it added and their legalization took setup back to -21.3 ps. No endpoint was left for the delay-cell mend.
+
+Detailed routing ended after 64 iterations with 5 Metal Spacing violations on M6, each between a clock port's wire and its neighbour at the west edge (``cfg_clk`` and ``scan_out[13]``, ``core_clk`` and ``scan_out[0]`` and ``scan_out[1]``, ``noc_clk`` and ``test_mode`` and ``scan_en``), where the clock nets' double-spacing rule meets pins placed at the minimum pitch. Sign-off's routing check reads no violation in the written layout (``rules: 0 violations``), and its DRC deck passed on the 80 of the die's 396 windows that it ran. The wires are 834,941 um on M2 to M7 (M2 128,802, M3 192,613, M4 162,374, M5 105,548, M6 153,569, M7 92,035) with 759,263 vias.
+
+The ECO stage read the routed timing and swapped 70 cells to SL::
+
+    eco: routed worst setup slack -71.0 ps (TNS -234.3), hold slack 0.3 ps (TNS 0.0)
+    eco: 5_eco_candidate.odb timed in a session of its own: setup -60.4 ps (TNS -71.1), hold 0.3 ps (TNS 0.0)
+    eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged
+
+The swaps gained 10.6 ps of setup, but the stage compares hold without tolerance and the swaps moved it by a fraction of a ps, so it kept the routed database. That test is wrong, and the flow after release 1.0 accepts a candidate whose hold stays met.
+
+Release 1.0: sign-off
+---------------------
+
+signoff-8, the run within ``make signoff`` (``--record``, 8 cores, 24 minutes), ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 23 passed; failed: clocks, electrical; open: mutants, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` failed only because the two pending rows for the port-register skew of ``core_clk`` and ``cfg_clk`` had nothing left under them, and ``electrical`` because one capacitance miss had no row. The pending list was rewritten from signoff-8, and the full run repeated on the same build (signoff-9, below).
+
+.. list-table:: Misses of clean-2 against clean-1
+   :header-rows: 1
+
+   * - Item
+     - clean-1 (signoff-6)
+     - clean-2 (signoff-8)
+     - Worst path or pin on clean-2
+   * - setup, func
+     - -204.8 ps at SS (268 endpoints), -132.9 TT, -96.0 FF
+     - -68.4 ps at SS (12 endpoints, 0.22 ns in all), met at TT and FF
+     - ``noc_in_data[192]`` to ``noc_pipe.stage_one_data[192]`` through ``hold17082``, a delay cell of hold repair that drives the whole wire (547 ps of slew); on ``core_clk`` -19.2 ps into ``row_manager.freed_group[7]``
+   * - hold, func
+     - -85.3 ps at FF (469 endpoints)
+     - -5.6 ps at SS, -1.7 TT, -2.7 FF (1 endpoint)
+     - ``phy_data[896]`` to ``ingress.capture_data[896]``
+   * - hold, shift
+     - -104.5 ps at FF (478)
+     - -18.8 ps at SS, -13.4 TT, -12.3 FF (up to 6)
+     - ``phy_data[896]`` to ``ingress.capture_data[896]``
+   * - removal, shift
+     - -100.8 ps at SS
+     - met
+     - 
+   * - output hold, shift
+     - -40.7 ps at FF (575 ``noc_out``)
+     - -66.7 ps at SS (29), -60.8 TT (69), -61.6 FF (417)
+     - ``cfg_regs.axi_rdata[5]`` to ``axi_rdata[5]``
+   * - port-register skew
+     - ``core_clk`` 139.0 ps, ``cfg_clk`` 108.6 ps
+     - met
+     - 
+   * - clock slew, TT
+     - 827.7 ps, 438 of 9,322 clock pins
+     - 90.2 ps, 4 of 9,324
+     - ``noc_pipe.out_data[293]``, one ``noc_clk`` leaf
+   * - signal slew
+     - 866 pins at SS, 206 TT, 205 FF
+     - 60 pins at SS, 19 TT, 15 FF
+     - ``output13344/A`` (569 ps), ``noc_pipe.stage_one_data[192]/D`` (552 ps)
+   * - capacitance
+     - none
+     - 1 pin, 23.38 fF at SS (limit 23.04)
+     - ``hold17082/Y``, the same delay cell
+   * - mutants
+     - 26 of 30 (signoff-7)
+     - 25 of 30, control 19 of 20
+     - the five survivors of the pending list
+
+Every other check passed: DRC deck, LVS (no open or short in 57,590 nets), routing, IR drop (VDD 2.00%, VSS 1.89%), equivalence (1,225 outputs, 9,324 registers), gate-level simulation (24 of 24), parasitics, power (105.1 mW at TT on the workload, of which 67.7 mW in the macros, 10.4 mW in the clock network and 1.7 mW leakage), crossings, constraints, exceptions and the RTL, bench and coverage checks. The final netlist holds 54,563 placed cells and the 12 macros, 8,544.0 um2 of standard cells, 58.5% of the core.
+
+Release 1.0: the project's own scripts
+--------------------------------------
+
+``make signoff`` then ran the measurements on the final database with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - clean-1
+     - clean-2
+   * - Utilization, placed
+     - at most 70%
+     - 54.8%
+     - 55.2%
+   * - ``core_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 459.9 / 365.4 ps
+     - 400.8 / 273.8 ps (fails at SS)
+   * - ``noc_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 148.9 / 115.3 ps
+     - 247.0 / 168.0 ps
+   * - Skew among unscheduled sinks, SS / FF
+     - 80 ps
+     - core 203.8 / 188.9, cfg 194.9 / 221.4 ps
+     - core 80.8 / 61.5 (fails at SS), cfg 5.1 / 4.9, noc 38.9 / 36.9 ps
+   * - Port-register spread, SS / FF
+     - 20 ps
+     - core 132.1 / 133.1, cfg 108.1 / 132.5 ps
+     - core 24.7 / 14.5, cfg 2.6 / 2.5, noc 24.1 / 21.3 ps (core at SS and noc fail)
+   * - Scheduled arrivals within 15 ps of plan
+     - every figure
+     - 153 of 210
+     - 181 of 210 (the eight banks 17 to 38 ps early at SS)
+   * - Hold buffers
+     - under 10% of cell area
+     - 10.1%
+     - 8.1% (6,822 cells, 695.1 um2)
+   * - SLVT share
+     - at most 28%
+     - 13.6%
+     - 9.0%
+   * - Clock slew, SS / FF (reported only)
+     - none in the SDC
+     - 826.6 / 837.9 ps
+     - 97.7 / 94.9 ps
+
+The four-state reset simulation passed (389 cycles, no unknown control output). The scan shift step did not run within ``make signoff``: its target depends on the final netlist, and make found the ECO stage's database older than the stage's record, because the stage had copied the routed database with ``file copy``, which keeps the source's time, when it dropped its swaps. Make started the ECO stage again during signoff-9, and the step was stopped before anything was written. The same command then ran by hand on the same netlist (``tests/scan_shift/run.sh build/flow/6_final.v build/flow/scan_chains.txt build/flow/scan_shift``) and passed: all 16 chains shift 200 bits. ``make signoff`` therefore ended ``signoff: failed: sign-off measurements scan-shift``.
+
+signoff-9, the full sign-off run on the same build with the pending list rewritten from signoff-8 (``--record``, 6 cores), ends::
+
+    SIGNOFF OPEN rxl_top (not signed off): 23 passed; open: mutants, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/rxl_top.toml --release`` on the same build (release-1, 5 cores, beside signoff-8 and with its pending list), ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 24 passed; failed: mutants, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It read the pending list of signoff-8, so ``clocks`` also failed on the two port-skew rows with nothing left under them, and ``electrical`` on the capacitance miss. With ``--release`` the open items fail, as the release bars require. ``record`` passed: every main figure lies within 2% of ``runs/signoff.csv`` as signoff-8 wrote it.
+
+clean-1
+-------
 
 Run clean-1 is ``make signoff`` in a fresh clone of the repository with an empty ``build/`` (``FLOW_THREADS=8 SIGNOFF_THREADS=8``, the defaults), from synthesis to GDS, the full sign-off run in both modes, the project's measurements, the scan shift simulation and the four-state reset check.
 
-What was run
-------------
+clean-1: what was run
+~~~~~~~~~~~~~~~~~~~~~
 
 * The clone was made at bb6529c. Before its ECO stage began, it was brought forward (fast-forward only) to edb44c9, whose only changes to files that stages read are in ``flow/eco.tcl`` (the threshold-voltage swap ECO, see ``runs/route_first.rst``) and in ``mk/backend.mk`` (the hand-off target, below). Every stage from synthesis to the ECO's input ran with the files of bb6529c, which are equal in content to those of edb44c9.
 * The first invocation built every stage and stopped after the timing views: the hand-off target named a measurement target that does not exist (``No rule to make target 'measure-offsets', needed by 'handoff'``), since make had read its rules at bb6529c. That target was corrected in c9b0031. A second ``make signoff`` in the same clone rebuilt nothing (every stage record matched its inputs) and ran sign-off with ``--record`` (signoff-6), the measurements, the scan shift simulation and the reset check. It ended ``signoff: failed: sign-off measurements``.
@@ -12,13 +161,13 @@ What was run
 
 Stage times (first invocation, beside other runs on the same machine): synthesis to placement 9 minutes, clock trees 19, global route with repair 77, detailed route 84 (77 in the router), ECO 10, finishing and views 9.
 
-Not a repeat of route-1
------------------------
+clean-1: not a repeat of route-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 clean-1 does not reproduce route-1. Synthesis gives route-1's netlist but for the source paths in its attributes, and floorplan, power grid, scan swap, global placement and chain stitching give databases equal to route-1's byte for byte, but ``3_place.odb`` differs from its first repair on: route-1 was built with 6 threads up to the clock trees, 12 at global route and 8 in detailed route, and clean-1 with 8 throughout. Global route then read -282.3 ps setup and -114.3 ps hold after repair (route-1: -259.1 and -61.2).
 
-Results
--------
+clean-1: results
+~~~~~~~~~~~~~~~~
 
 ::
 
@@ -84,7 +233,7 @@ A third ``make signoff`` in the same clone, brought to c3f8ea7 (the rewritten pe
 
 The project's own scripts in the second and third invocations (equal figures): utilization 54.8% (pass); insertion delay ``core_clk`` 459.9 ps at SS and 365.4 ps at FF (fail, limit 350), ``noc_clk`` 148.9 and 115.3 ps; skew ``core_clk`` 203.8 / 188.9 ps and ``cfg_clk`` 194.9 / 221.4 ps at SS / FF (fail, limit 80), ``noc_clk`` 26.4 / 25.9; port-register spread ``core_clk`` 132.1 / 133.1 ps and ``cfg_clk`` 108.1 / 132.5 ps (fail, limit 20), ``noc_clk`` 15.8 / 15.4; 57 of 210 scheduled-arrival figures more than 15 ps from plan (bank 4 by 110.0 ps at SS; 17 grant-select, 14 bank, 10 queue and 10 replay-tracker figures); hold buffers 10.1% of the standard-cell area (fail, limit 10); SLVT 13.6% (pass); clock slew 826.6 ps at SS and 837.9 ps at FF at ``cfg_regs.write_response_valid`` (reported only: the SDC sets no limit). The scan shift simulation of ``6_final.v`` passes (all 16 chains shift 200 bits) and so does the four-state reset simulation (385 cycles, no unknown control output).
 
-Reading
--------
+clean-1: reading
+~~~~~~~~~~~~~~~~
 
 clean-1 is worse than route-3 in setup, hold and every clock-tree figure, with the same flow files (its shift-mode removal and output hold, and the AXI4-Lite output setup, are better), because the placement repair with 8 threads gave a different netlist, and every later stage amplified it: more hold buffers at global route (10.1% of the area), a longer ``core_clk`` tree, and ``cfg_clk`` branches with longer wires. The flow's result therefore depends on the thread count by tens of picoseconds to a hundred, which no stage judges. ``make signoff`` at the defaults is what the repository rebuilds; route-3 is the best database made here, and is not what a rebuild gives.

@@ -336,6 +336,88 @@ The tree stage ran again at 4 threads on groute-8's placement with the new ladde
 
 The 31 pins left are ``noc_pipe.out_data`` flops at 60.2 to 60.9 ps on one leaf of ``noc_clk``. The stage's insertion delay and skew are unchanged, and its TNS after repair is a third of before. The new ladder is in 5d3d1e9. It was not routed in this trial, and the counts are placement estimates, which routing makes worse.
 
+Insertion delay of the core_clk tree (tree-1 to tree-4)
+-------------------------------------------------------
+
+The ``core_clk`` tree of groute-8 reaches its latest sink 424.2 ps after the port at SS (limit 350). Its latest path in the tree stage's log shows where the time goes::
+
+      9.92    9.92 ^ core_clk (in)
+     26.56   36.48 ^ wire15380/Y (BUFx6f_ASAP7_75t_SL)
+     52.84   89.32 ^ wire15379/Y (BUFx6f_ASAP7_75t_SL)
+     27.50  116.82 ^ delaybuf_18_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+     ...
+     22.99  211.21 ^ delaybuf_23_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+     29.09  240.30 ^ clkbuf_regs_0_core_clk/Y (BUFx16f_ASAP7_75t_SL)
+     ...
+     61.89  461.20 ^ clkbuf_leaf_120_core_clk_regs/Y (BUFx12f_ASAP7_75t_SL)
+
+The tree builder puts the 30 clock-gate pins of ``core_clk`` on a tree of their own (``CTS-0011 Clock net "core_clk" for macros has 30 sinks``), clustered in fours over up to 168 um, and then delays the tree of the 2,003 free registers by six buffers (122 ps) to match its slowest gated branch. That branch is ``unpacker.band_clk``, whose gate is reached at 187.1 ps and whose own tree of 1,116 sinks is five levels deep. The two ``wire`` buffers on the port net come from the builder's ``-repair_clock_nets``, because the port sits in the die's corner, 200 um from the roots.
+
+A change to the tree stage addresses each part: gate clusters of at most 8 within 40 um, the port net's repair buffers upsized to BUFx16f, the builder's ``delaybuf`` cells removed, and each gate whose own tree is deeper than 110 ps (``band_clk``, ``capture_clk``) fed through a BUFx12f from the earlier tree net whose arrival and that tree's depth come nearest the free-register mean. tree-1 had that alone. tree-3 also gave each early bank a branch net of its own (tree-1 had hung four banks behind one buffer at their centre, late by 48 to 60 ps), and took the strong-buffer ladder of clock-slew-1. tree-4 also legalizes before any arrival is read and at the start of each steering round, because legalization after the balancing had pushed clock buffers out of the ``noc`` fences and moved the ``band_clk`` tree by 12 ps. tree-2 stopped in its repair and wrote nothing. Each ran at 4 threads on groute-8's placement, and was measured with the project's scripts on placement parasitics.
+
+.. list-table:: Tree stage, groute-8's placement, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - groute-8
+     - tree-1
+     - tree-3
+     - tree-4
+   * - core_clk insertion at SS, earliest / mean / latest (ps)
+     - 248.5 / 381.7 / 424.2
+     - 174.6 / 293.9 / 327.7
+     - 162.9 / 289.8 / 331.2
+     - 161.9 / 295.1 / 331.3
+   * - core_clk insertion at FF, latest (ps)
+     - 296.4
+     - 242.5
+     - 244.5
+     - 244.6
+   * - core_clk skew, SS / FF (ps, limit 80)
+     - 79.8 / 56.9
+     - 78.9 / 68.2
+     - 95.4 / 79.0
+     - 54.8 / 53.8
+   * - core_clk port-register spread, SS / FF (ps, limit 20)
+     - 29.2 / 14.1
+     - 51.1 / 23.2
+     - 43.5 / 27.3
+     - 29.0 / 19.8
+   * - noc_clk port-register spread, SS / FF (ps)
+     - 28.2 / 30.1
+     - 28.3 / 30.1
+     - 29.2 / 30.5
+     - 35.5 / 33.5
+   * - Scheduled-arrival figures off plan by more than 15 ps
+     - 36
+     - 11
+     - 19
+     - 18
+   * - Clock pins over 60 ps at TT
+     - 1,146
+     - 1,229
+     - 31
+     - 22
+   * - Setup at SS after the stage's repair, worst / total (ps)
+     - -94.4 / -10,853
+     - -27.1 / -88.5
+     - -22.2 / -48.8
+     - -12.1 / -12.2
+   * - Hold at FF after the stage's repair (ps)
+     - -16.0
+     - +1.6
+     - +4.7
+     - +4.2
+
+tree-4 meets the insertion limit with 19 ps to spare and the skew limit at the tree stage, and leaves setup within 12 ps. Its banks arrive 25 to 33 ps earlier than planned at SS and within 16 ps at FF except bank 4, because the steering averages its error over the two corners. The ``noc_clk`` port registers spread 6 ps wider than before, for a cause not yet found. A global route of tree-4 at 4 threads ended with the session that ran it, still in its hold repair after 52 minutes. The routing stage's global step then ran again on tree-4's database at 3 threads (groute-tree-4, from the flow of 5d3d1e9) beside clean-2, for 60 minutes::
+
+    route: core_clk worst setup slack -50.712769 ps against -47.05880125 ps: over
+    route: cfg_clk worst setup slack 295.100006 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 20.945690 ps against -50.0 ps: ok
+    route: worst hold slack 5.394837376178691 ps against 0 ps: ok
+
+Setup repair had reached +10.2 ps. Hold repair found 3,850 endpoints under its 15 ps margin and its cells took ``core_clk`` setup to -50.7 ps, 3.7 ps beyond the gate, as in clean-2 (+10.8 to -21.3 ps). The hold margin of the routing stage costs setup on both trees, so tree-4 is not in the flow of release 1.0, and the next step is hold repair that keeps setup, before the tree is taken further.
+
 What was not run
 ----------------
 

@@ -1,10 +1,95 @@
+View checks
+===========
+
+View checks on clean-2 (release 1.0)
+------------------------------------
+
+The hand-off views of run clean-2 (release 1.0, 5d3d1e9) were read back against its final database in the clone where ``make signoff`` built them, with ``make check-views CHECK_THREADS=2`` of that commit. The flat timing step ran once more with the view script of 927517e into a folder of its own, and ``scripts/port_slacks.py`` wrote the port table of the integration notes from the view check's flat timing and the final netlist.
+
+The layout and the netlist agree with the database::
+
+    check_views: abstract: 2988 pins with 3022 shapes, 0 differ from the database
+    check_views: layout: 2988 pins with 3022 shapes, 0 differ from the database
+    check_views: outline and every pin's layer and position agree in the database, abstract and layout
+    check_views: 54575 instances of 172 cells
+    check_views: netlist passed at SS
+    check_views: netlist passed at FF
+
+Flat timing gives setup -68.1 ps and hold -4.8 ps at SS, and setup +130.9 ps and hold -1.7 ps at FF, against signoff-8's -68.4 and -5.6 ps at SS and -2.7 ps of hold at FF. The hand-off constraints of each mode, read in a plain OpenSTA session with the netlist and the parasitics, give every functional port slack within 2 ps of flat timing::
+
+    check_views: func worst setup -68.07 ps, hold -4.81 ps at SS
+    check_views: constraints passed at SS
+    check_views: func worst setup 130.93 ps, hold -1.72 ps at FF
+    check_views: constraints passed at FF
+    check_views: shift worst setup 6945.66 ps, hold -63.36 ps at SS
+    check_views: shift worst setup 7228.66 ps, hold -60.08 ps at FF
+
+The shift constraints' worst hold is 3.3 ps better at SS and 1.5 ps better at FF than sign-off's output hold in shift (-66.7 and -61.6 ps), because they count every port from one register for both corners.
+
+The timing models fail at both corners::
+
+    check_views: 4503 port slacks of the model differ from flat timing by more than 10.0 ps
+    check_views: 3399 port slacks of the model differ from flat timing by more than 10.0 ps
+    check-views: failed: model-slow model-fast
+
+.. list-table:: Model slack minus flat slack by interface (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``phy_*``
+     - +15.8 to +36.5
+     - +19.7 to +28.6
+     - +10.1 to +22.2
+     - +14.0 to +16.4
+   * - ``ch_*_ready``
+     - +30.5 to +34.5
+     - +25.6 to +26.2
+     - +13.3 to +16.7
+     - +15.5 to +16.4
+   * - channel outputs
+     - +4.6 to +5.8
+     - +11.5 to +21.4
+     - +1.9 to +2.9
+     - +6.7 to +11.4
+   * - ``tx_*``
+     - +4.6 to +4.8
+     - +12.5 to +18.6
+     - +1.9 to +2.1
+     - +8.0 to +11.0
+   * - AXI4-Lite inputs
+     - +15.9 to +33.2
+     - +12.3 to +17.7
+     - +11.0 to +19.9
+     - +5.7 to +8.9
+   * - AXI4-Lite outputs
+     - +4.2 to +4.5
+     - +6.7 to +112.5
+     - +0.0 to +0.3
+     - +5.8 to +65.3
+   * - ``noc_in_*``
+     - +13.4 to +35.8
+     - +15.1 to +33.8
+     - +10.0 to +19.4
+     - +9.0 to +17.8
+   * - ``noc_out_*``
+     - +7.3 to +8.0
+     - +5.0 to +14.4
+     - +1.1 to +1.7
+     - +4.8 to +10.2
+
+Every model slack is more optimistic than flat timing. The model writer sets the block's derates aside, so the input checks lose their margin for variation, and each output arc holds the late delay alone. The models therefore serve early budgeting only, as the integration notes say. Not run on clean-2: ``make test-views-broken`` (it ran on clean-1's views, below).
+
 View checks on clean-1
-======================
+----------------------
 
 The hand-off views of run clean-1 (commit c3f8ea7) were read back against its final database. The database, GDS, abstract, netlist, parasitics and the two timing models are those that clean-1's ``make signoff`` wrote, copied unchanged into a scratch flow folder beside a checkout of c3f8ea7 with the hand-off target and the view checks added. The constraints of each mode were written there by the new hand-off target from c3f8ea7's constraints. Every OpenROAD and OpenSTA session ran with 2 threads.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ::
 
@@ -16,7 +101,7 @@ What was run
 Here ``$FLOW`` is the scratch flow folder and ``$CHECK`` the folder of the check results. The layout check wrote every pin shape and the outline of ``6_final.odb`` and compared them, read back by KLayout, with ``rxl_top.lef`` and ``6_final.gds``. The netlist check linked ``6_final.v`` in OpenSTA against the kit's Liberty at SS and at FF and the views of the two macros. The timing check timed the database flat at SS and at FF, with the functional constraints as sign-off reads them and one corner loaded, and then read each timing model in an OpenSTA session that instantiates the block in a top with the same ports. That session applies the functional constraints' port budgets, drivers, loads and 5% derates. The budgets count from the arrival at the reference register that flat timing used, late for a maximum and early for a minimum delay. The constraints check read each mode's hand-off constraints in a plain OpenSTA session with the netlist and the parasitics, and compared the functional mode's port slacks with flat timing.
 
 Results
--------
+~~~~~~~
 
 The layout and the netlist agree with the database::
 
@@ -229,7 +314,7 @@ The timing models fail at both corners::
 The model is pessimistic nowhere by more than 4 ps, and optimistic almost everywhere. The clock-to-output arcs agree with flat timing in setup within 4 ps at both corners, so the ``ch_*``, ``tx_*``, ``noc_out_*`` and ``scan_out`` outputs pass there. Every input check, and the hold of every output, is optimistic by 4 to 75 ps.
 
 Cause
------
+~~~~~
 
 OpenSTA's model writer moves the constraints' derates aside before it times the block, and writes one delay for each arc, the late one. An input's setup and hold arcs are therefore margins without the 5% on the data path and on the capture clock, which no derate in the reading session can restore, since a derate acts on delays and not on check margins. An output's clock-to-output arc is late, so it serves setup once the reading session derates it, and it is too slow for hold by the spread between the early and the late path. The reset ports are bounded by a maximum delay that ignores the clock latency, which no model arc can hold, so their 300 ps are not judged. The ``axi_*`` outliers (75 ps in setup, 197 ps in output hold) are the combinational path from ``axi_arvalid`` to ``axi_arready``, whose model arc is a single port-to-port delay.
 
@@ -285,7 +370,7 @@ The offset table (Clock offsets) was generated from the measurement on the same 
     offset_table: wrote 24 sinks and 16 macro clock pins to doc/clock_offsets.rst
 
 Broken inputs
--------------
+~~~~~~~~~~~~~
 
 ``make test-views-broken`` ran each check on a broken copy of its view, and each failed on the broken item::
 
@@ -299,7 +384,7 @@ Broken inputs
 The abstract had one pin moved by 0.144 um, the layout one pin shape moved from M6 to M5, the slow model one output made 60 ps slower (a port that passes on the flow's own model), the functional constraints one input given 60 ps more outside the block, and the netlist one buffer given a cell that the kit does not have. A first run of the abstract case moved nothing, because its edit matched the ``DIRECTION`` line of the pin, and the test reported that the check had passed. The edit now matches only the ``RECT`` line.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The timing models fail, as above, and ``make check-views`` ends with ``check-views: failed: model-slow model-fast``.
 * The two reset ports and the test controls are compared but not judged.

@@ -2,13 +2,33 @@
 
 Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expansion controller. It takes 256-byte latency-optimized flits from the logical PHY as two 128-byte halves, checks the CRC of each half, follows the flit sequence for replay, and delivers the 16-byte slots of every accepted half on four credited channels (memory request, write header, write data and I/O). The block is `rxl_top`, implemented flat in ASAP7 at 1.0625 GHz with eight 256x128 data banks, four 64x64 slot queues and about 50,000 standard cells. A 576-bit fabric bus on its own clock passes through it from west to east in two register stages.
 
-![Routed layout of run route-1, whose wires route-3 keeps](runs/layout_final.png)
+![Final layout of release 1.0, run clean-2](runs/layout_final.png)
 
-The block is **not signed off**. `make signoff` has run from a clean checkout to its verdict in both modes (run clean-1; record `runs/clean_rebuild.rst`). Its first sign-off run (signoff-6) failed on pending rows written for route-3; with the pending list rewritten from it, the repeated run (signoff-7, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 24 checks passed and slack, clocks and electrical open; a third `make signoff` in the same clone at c3f8ea7 rebuilt nothing and gave the same verdict, with scan shift and the reset check passing and the clock measurements failing. The block routes with no violation, and DRC, LVS, routing, IR drop, equivalence with the synthesised netlist and gate-level simulation of the final netlist pass, while timing stays open. On clean-1 setup misses by 204.8 ps at SS and hold by 104.5 ps at FF, and the routed clock trees miss their insertion-delay, skew and slew limits. Every miss stands in `signoff/pending` with its figure and cause. The best database made here is route-3 (route-1's routed database with the ECO's threshold-voltage swaps; signoff-5, `runs/route_first.rst`): setup -135.1 ps at SS, hold -52.9 ps at FF. It came from stages run with 6, 12 and 8 threads, and a rebuild at the default 8 threads does not reproduce it.
-
-Work since clean-1 has not yet been through `make signoff`, so the figures of the table below still come from clean-1 unless a row says otherwise. The die and core are now fixed at the figures of RTL freeze, as the specification's die-area limit (36,541 um2) requires. The AXI4-Lite ready outputs are registered (e13a244). The scan-shift constraints hold both resets released, as the test procedure does, and sign-off's timing group on clean-1's database then finds no removal miss (shift-sdc-1). The signal wire model is calibrated against clean-1's extraction (`runs/correlation.rst`). The banks are clocked early on branches of their own, and the global route gives the critical nets their layers by resistance. At a trial global route of the new clock tree, without repair, that brought setup from -441 to -103 ps at SS and hold from -143 to -15 ps at FF (e8 and e9), and the routing stage's global step with repair ended at -64.4 ps of setup (TNS -0.24 ns) and -6.4 ps of hold, against -282.3 ps and -114.3 ps on clean-1, with no overflow (e10, `runs/closure_trials.rst`). That run used a tree built at 6 threads. The same flow rebuilt by `make groute` at 8 threads from ac2e1ba (groute-8) meets setup at global route (+11.8 ps at SS, no negative slack) and misses hold by 8.2 ps on one scan path, which the gate for detailed routing does not allow, so no routed database that `make` rebuilds exists yet. e10's global routes, routed in detail to measure the correlation (route-4), gave -77.7 ps of setup and -11.8 ps of hold after extraction, within 13 and 5 ps of their global route, against -261.5 and -85.3 ps routed on clean-1, with 5 spacing violations left. A buffering ECO on the routed database did not route clean and is not in the flow (`runs/eco_buffers.rst`). The hand-off views were checked against clean-1's database: layout, netlist and constraints agree, and the timing models do not (`runs/handoff_views.rst`).
+The block is **not signed off**. Release 1.0 is the commit tagged `v1.0`, at which `make signoff` ran from a clean clone at 8 threads (run clean-2 at 5d3d1e9, record `runs/clean_rebuild.rst`). Its sign-off run with the pending list rewritten from it (signoff-9, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN`: DRC, LVS, routing, IR drop, equivalence, gate-level simulation, power, constraints and every RTL and bench check pass, and slack, electrical, the clock slew and the mutants stay open, each in `signoff/pending` with its figure and cause. `signoff run --release` on the same build ends `SIGNOFF FAIL`, as it must while anything is open. Setup misses by 68.4 ps at SS on 12 endpoints (clean-1: 204.8 ps on 268), hold by 5.6 ps in func and 18.8 ps in shift on one input, and the shift-mode output hold of the AXI4-Lite read data by 66.7 ps. The clock slew at TT is over its 60 ps limit on 4 of 9,324 clock pins (clean-1: 438), and 60 signal pins are over their slew limit at SS (clean-1: 866). The project's own measurements (below) leave the `core_clk` insertion delay, the `core_clk` skew at SS, two port-register spreads and the scheduled offsets open, and pass the hold-buffer and SLVT shares. `make signoff` itself ended with its scan shift step stopped: the ECO stage had kept the routed database's file time, so make started that stage again during the repeated sign-off run. The same scan shift command then passed by hand on the same netlist, and the file time is set since release 1.0.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
+
+## Release 1.0
+
+Release 1.0 is the tagged commit `v1.0`. Its flow, constraints and RTL are those of 5d3d1e9, at which `make signoff` ran from a clean clone at 8 threads (run clean-2), and it adds the records of that run. It contains:
+
+- the RTL, the macro models, the testbench and the protocol models;
+- the constraints of the two modes and the flow from synthesis to GDS;
+- the records of clean-2 and of its sign-off runs in `runs/`, and the pending list that names every miss.
+
+The views are not committed. `make handoff` rebuilds them from a clean checkout into `build/flow/`, and `make check-views` reads them back against the final database. Use them as follows.
+
+| View | File | Use |
+|---|---|---|
+| Layout | `6_final.gds` | chip assembly, with the SRAM layouts merged in |
+| Abstract | `rxl_top.lef` | chip floorplan and routing |
+| Netlist | `6_final.v` | chip netlist, equivalence and gate-level simulation |
+| Parasitics | `6_final.spef` | flat timing of the block's boundary, at every corner |
+| Constraints | `rxl_top_func.sdc`, `rxl_top_shift.sdc` | the block's own timing in each mode |
+| Timing models | `rxl_top_slow.lib`, `rxl_top_fast.lib` | early budgeting only; they are 4 to 112 ps optimistic and fail the view check (`runs/handoff_views.rst`) |
+| Clock offsets | `doc/clock_offsets.rst` | the planned and achieved arrivals of the scheduled sinks |
+
+The integration notes (`doc/integration.rst`) give the clocks, resets, port budgets, pins, power, scan and pass-through figures of clean-2.
 
 ## RTL freeze
 
@@ -20,50 +40,48 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | bench `test=workload`, 005ad7a (CI run) |
-| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | bench `test=workload`, 005ad7a (CI run) |
-| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | bench `test=workload`, 005ad7a (CI run) |
-| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles (7 on an empty block) | bench, all twelve runs, 005ad7a (CI run) |
-| RTL line and branch coverage | 90% each | passes sign-off's coverage check (3 of 3 items) | sign-off `coverage`, 005ad7a (CI run) |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (fails; the AXI4-Lite change drew a new set); control 19 of 20 | sign-off `mutants`, mutants2 at e13a244 |
+| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-8 `bench` (clean-2) |
+| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-8 `bench` |
+| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-8 `bench` |
+| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles | signoff-8 `bench`, all twelve runs |
+| RTL line and branch coverage | 90% each | lines 100%, branches 99.4% | signoff-8 `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (open); control 19 of 20 | signoff-8 `mutants` |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
-| `core_clk` setup at SS, placed | slack at least 0 | -122.9 ps before repair; +2.78 ps after the tree and repair | trial-6 and cts-5 |
-| `cfg_clk` / `noc_clk` setup at SS, placed | slack at least 0 | +147.9 / +240.1 ps | trial-6 |
-| Hold after the tree | slack at least 0 | +0.36 ps | cts-5 |
-| Global routing overflow | 0 | 0 (11 minutes, 40.7% of resources); trial route of the new tree 0 (932,143 um of wire) | groute-5, e9 |
-| Setup and hold at SS and FF, global-route parasitics | slack at least 0 | setup -259.05 ps (TNS -37.6 ns), hold -61.19 ps after repair. New tree and layers: setup -103.3 ps, hold -14.7 ps before repair (e9); rebuilt by `make` at 8 threads, setup +11.8 ps (met) and hold -8.2 ps (fails) after the stage's repair | groute-5, e9, groute-8 |
-| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.9 um2), fixed in the floorplan; 51.0% at synthesis of the current netlist, 54.8% placed on clean-1 | ce87f16, clean-1 |
-| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps | core 459.9 ps at SS, 365.4 at FF (fails); noc 148.9 at SS, 115.3 at FF. route-3: core 421.2 at SS (fails), 328.5 at FF; noc 148.4, 114.7 (placement estimate at cts-5: core 340.0 at SS) | clean-1, route-3 |
-| Skew among unscheduled sinks | at most 80 ps | core 203.8 ps at SS, 188.9 at FF; cfg 194.9 at SS, 221.4 at FF (fail); noc 26.4, 25.9. route-3: core 149.3 / 137.5, cfg 180.2 / 163.9 (fail), noc 30.1 / 28.7 (cts-5 estimate: core 72.8, cfg 61.2, noc 24.1) | clean-1, route-3 |
-| Port-register spread from the mean | at most 20 ps | core 132.1 ps at SS, 133.1 at FF; cfg 108.1, 132.5 (fail); noc 15.8, 15.4. Sign-off: core 139.0 ps at SS against its 47.1 ps, cfg 108.6 ps against 94.1 (fail). route-3: core 69.2 / 70.8, cfg 62.6 / 81.1 (fail), noc 17.2 / 16.6; sign-off core 78.8 ps (fails) | clean-1, signoff-6, route-3, signoff-5 |
-| Scheduled arrivals | within 15 ps of plan | 153 of 210 figures within; bank 4 misses by 110.0 ps at SS (17 grant-select, 14 bank, 10 queue and 10 replay-tracker figures miss). route-3: 191 of 210 within, up to 58.9 ps (`doc/clock_offsets.rst`, from route-1) | clean-1, route-3 |
-| Hold buffers | under 10% of cell area | 10.1% (fails); route-3: 8.7% | clean-1, route-3 |
-| SLVT share | at most 28% of cells | 13.6%; route-3 12.7% (route-1 before the ECO: 10.6%) | clean-1, route-3 |
-| Signal routing layers | M2 to M7 | M2 to M7, nothing above (949,225 um of wire; route-3 934,702 um) | clean-1, signoff-6 `routing` |
-| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -204.8 ps at SS (268 endpoints, 15.5 ns in all), -132.9 at TT, -96.0 at FF; hold -85.3 ps at FF in func, -104.5 in shift; removal -100.8 ps and output hold -40.7 ps in scan shift (all fail). route-3: setup -135.1 / -71.1 / -33.2 (route-1 before the ECO: -225.9 / -89.7 / -33.6), output setup `axi_awvalid` to `axi_wready` -26.6 ps, hold -52.9 ps, removal -149.7 ps, output hold -56.2 ps (all fail) | signoff-6 (clean-1), signoff-5 (route-3) |
-| Static IR drop | at most 3% per rail | VDD 2.03%, VSS 1.99% (route-3: 2.02%, 1.91%) | signoff-6, signoff-5 |
-| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules on the 80 of 396 windows that sign-off ran (markers in 19 rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open in 56,952 nets; detailed route 0 violations; antennas 0 (the kit has no antenna rules for sign-off); the same on route-3 | clean-1, signoff-6, signoff-5 |
-| Clock-path slew | 60 ps at TT (sign-off limit) | 827.7 ps at TT at `cfg_regs.write_response_valid`, 438 of 9,322 clock pins over (fails); own script 826.6 ps at SS, 837.9 ps at FF (the SDC sets no limit). route-3: 562.0 ps at TT | signoff-6, clean-1, signoff-5 |
-| Slew and capacitance of signal pins | sign-off limits | 866 pins over 320 ps at SS, 206 at TT, 205 at FF (fails), none over capacitance. route-3: 672 pins over slew at SS, one over capacitance (39.1 fF against 23.0) | signoff-6, signoff-5 |
-| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,322 registers; twelve bench runs), and on route-3 | signoff-6, signoff-5 |
-| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-1, route-3 |
-| Four-state reset simulation | no unknown control output after reset | 385 cycles checked, none unknown | clean-1 |
-| Cells and area | about 50,000 cells | 55,489 standard cells and 12 macros; 8,645.1 um2 of standard cells, 21,003 um2 with the macros, 59%. route-3: 53,925 cells, 8,465.6 um2 | clean-1, signoff-6, route-3 |
-| Power on the workload | recorded | 106.2 mW at TT (route-3: 105.5) | signoff-6, signoff-5 |
+| Global routing overflow | 0 | 0, 947,596 um of global routes | clean-2 |
+| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -21.3 ps, `noc_clk` -13.4 ps, `cfg_clk` +192.4 ps; hold +9.3 ps (gate met) | clean-2 |
+| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 51.0% at synthesis, 55.2% placed | clean-2 |
+| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps | core 400.8 ps at SS (fails), 273.8 ps at FF (clean-1: 459.9 and 365.4 ps); noc 247.0 ps at SS, 168.0 ps at FF | clean-2, own script |
+| Skew among unscheduled sinks | at most 80 ps | core 80.8 ps at SS (fails by 0.8 ps), 61.5 ps at FF; cfg 5.1 / 4.9; noc 38.9 / 36.9 (clean-1: core 203.8, cfg 194.9 at SS) | clean-2, own script |
+| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 24.7 ps at SS (fails), 14.5 at FF; cfg 2.6 / 2.5; noc 24.1 / 21.3 (fail) (clean-1: core 132.1, cfg 108.1 at SS); sign-off's port skew passes for every clock (clean-1: `core_clk` 139.0 ps against 47.1) | clean-2, signoff-8 |
+| Scheduled arrivals | within 15 ps of plan | 181 of 210 figures within; the eight banks 17 to 38 ps earlier than planned at SS, two queues and 15 grant-select registers up to 19 ps off (clean-1: 153 of 210, up to 110 ps); `doc/clock_offsets.rst` | clean-2, own script |
+| Hold buffers | under 10% of cell area | 8.1% (6,822 cells; clean-1: 10.1%, fails) | clean-2, own script |
+| SLVT share | at most 28% of cells | 9.0% (clean-1: 13.6%) | clean-2, own script |
+| Signal routing layers | M2 to M7 | M2 to M7, nothing above (834,941 um of wire, 759,263 vias) | signoff-8 `routing` |
+| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -68.4 ps at SS (12 of 20,065 endpoints, 0.22 ns in all), met at TT and FF; hold -5.6 / -1.7 / -2.7 ps at SS / TT / FF in func and -18.8 / -13.4 / -12.3 ps in shift (one input, `phy_data[896]`); removal met; output hold in shift -66.7 / -60.8 / -61.6 ps (`axi_rdata`). clean-1: setup -204.8 ps, hold -85.3 ps func and -104.5 ps shift, removal -100.8 ps | signoff-8, signoff-9 |
+| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-8 `ir` |
+| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules on the 80 of 396 windows that sign-off ran (66,163 markers in 19 rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open in 57,590 nets; 0 routing violations in the layout (the router's own report lists 5 Metal Spacing markers at the clock pins); antennas 0 (the kit has no antenna rules for sign-off) | signoff-8, clean-2 |
+| Clock-path slew | 60 ps at TT (sign-off limit) | 90.2 ps at TT at `noc_pipe.out_data[293]`, 4 of 9,324 clock pins over (open; clean-1: 827.7 ps, 438 pins); own script 97.7 ps at SS, 94.9 ps at FF (the SDC sets no limit) | signoff-8, clean-2 |
+| Slew and capacitance of signal pins | sign-off limits | 60 pins over 320 ps at SS, 19 at TT, 15 at FF; one pin over capacitance (23.38 fF against 23.04, the delay cell `hold17082`) (open; clean-1: 866 pins at SS) | signoff-8 |
+| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,324 registers; 24 of 24 gate-level runs) | signoff-8 |
+| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` (run by hand, below) | clean-2 |
+| Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | clean-2 |
+| Cells and area | about 50,000 cells | 54,563 placed cells and 12 macros; 8,544.0 um2 of standard cells, 58.5% of the core with the macros | signoff-8 |
+| Power on the workload | recorded | 105.1 mW at TT (67.7 mW macros, 10.4 mW clock network, 1.7 mW leakage) | signoff-8 `power` |
 
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
 Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half; above that the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Five mutants of the current draw survive (mutants2), so the mutants check fails and stands in the pending list. Two make one row of the data buffer never free (rows 171 and 174), and one ('~seen' stuck at 1) changes which free row is picked. The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows.
-- One control mutant survives as well (signoff-5 and signoff-7): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
-- The bank read through the crossbar into the channel output registers, which the plan names as the path that fills one period, misses setup by up to 408 ps at global routing before repair and 259 ps after it (`runs/cts_second.rst`).
-- The clock trees were judged with placement parasitics, where they met their limits. Routed, the `core_clk` insertion delay is 421 ps at SS and the skews are about twice the estimates: the trees are estimated on M5 but routed from M4 to M7 with detours, and repair after the tree put `wire` and `max_length` buffers on `cfg_clk` branches, which end with 561 ps of slew (`runs/route_first.rst`).
-- The ECO stage repairs setup only by threshold-voltage swaps, which keep every wire (route-3: -225.9 to -135.1 ps at SS). It inserts no buffer, so the remaining setup miss on long bank-read wires, the hold misses and the slew and capacitance misses are not addressed by any stage after detailed routing. Rebuffering on the routed database stopped on RSZ-0074, rerouting only the touched nets crashed the router on stale guides, and rerouting every net from a new global route (eco-3) ended at -539 ps setup and -128 ps hold. A phase that slows cells on failing hold paths by one flavour made timing worse on route-1 and is undone by the stage.
-- The flow's result depends on the thread count. route-1 ran its stages up to the clock trees with 6 threads, global routing with 12 and detailed routing with 8; the rebuild at the default 8 threads (clean-1) places differently from the first repair on and ends 70 ps worse in setup and 52 ps worse in hold than route-3, with 10.1% of the area in hold buffers (its shift-mode removal and output hold are better). No stage judges this spread, and route-3, the best database, is not what `make signoff` rebuilds.
-- In scan shift every port is timed against the mean of all three trees, so the `noc_out` outputs of the shorter `noc_clk` tree miss output hold by 56 ps at FF (40.7 ps on clean-1). The `noc_clk` root is now delayed towards the `core_clk` mean, but only to 260 ps, and at the trial global route the `core_clk` mean was 375 ps, so the miss is not expected to close yet.
-- The timing models fail the view check: OpenSTA's model writer sets the 5% derates aside, and 4,309 of 5,860 port slacks at SS differ from flat timing by more than 10 ps, up to 197 ps on the AXI4-Lite outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to read them with the derates and to time the boundary flat.
-- The trials of this closure ran at 6 threads, not the flow's 8, and the routing stage with repair (e10) ran on the tree of one of them, so no database that `make` rebuilds has the new tree yet.
+- One control mutant survives as well (signoff-5, signoff-7 and signoff-8: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
+- Hold repair at global route keeps a 15 ps margin and puts delay cells at input ports where the hold path is short. On `noc_in_data[192]` such a cell (`HB4xp67`) drives the whole wire to the pass-through's first stage, which gives the worst setup path (-68.4 ps), the one capacitance miss and a slew miss of clean-2. Four more pass-through inputs miss setup by up to 28.6 ps.
+- The ECO stage repairs setup only by threshold-voltage swaps, which keep every wire. In clean-2 its swaps took setup from -71.0 to -60.4 ps, but the stage compared hold exactly and dropped them for a change of a fraction of a ps. No stage inserts buffers after detailed routing, so the signal slew misses (60 pins at SS) and the last hold miss (`phy_data[896]`, -5.6 ps) stay (`runs/eco_buffers.rst`).
+- The `core_clk` tree reaches 400.8 ps at SS against its 350 ps limit, because the tree builder delays the free registers by 122 ps to match the gated `band_clk` branch. A tree stage that feeds the deep gates early (tree-4, `runs/closure_trials.rst`) reached 331 ps, a core skew of 55 ps and setup within 12 ps at the tree stage, but has not been routed and is not in release 1.0.
+- The banks' early branches are fixed buffers, so the banks arrive 17 to 38 ps earlier than planned at SS while they lie within 15 ps at FF for six of the eight.
+- In scan shift every port is timed against the mean of all three trees, so the outputs of the shorter `cfg_clk` tree (`axi_rdata`) miss output hold by 66.7 ps at SS.
+- The router leaves 5 Metal Spacing markers at the clock port pins in the west edge's corner, where the clock nets' double spacing meets pins at the minimum pitch. Sign-off's routing check reads no violation in the written layout, and its DRC deck passed on the 80 of 396 windows that it ran; whether those include that corner was not checked.
+- The timing models fail the view check: OpenSTA's model writer sets the 5% derates aside, and every model slack is more optimistic than flat timing, by up to 37 ps on the inputs and 112.5 ps on the hold of the AXI4-Lite outputs at SS (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat.
+- The flow's result depends on the thread count, so every stage runs at 8 threads. The tree stage of clock-slew-1 gave the same slacks at 4 and 8 threads, and no other stage was compared.
 
 ## Using the repository
 
@@ -75,7 +93,7 @@ Known weaknesses:
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching to `build/flow/3_place.odb` |
 | `make early` | sign-off's early checks on the placed database |
 | `make final` | clock trees, routing, fill, GDS and hand-off views |
-| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (about 4 hours on 15 cores, most of it in global and detailed routing). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
+| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (about 4 hours on 15 cores, most of it in global and detailed routing; clean-2 took 4 hours 15 minutes with its measurements). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
 | `make groute-trial` | a global route of the clock-tree database without repair, with setup, hold and clock arrivals under both estimates |
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, each mode's SDC, SS and FF Liberty), and their checks against the final database |
 | `make offset-table OFFSET_RUN=NAME` | the clock offset table of the documents, measured on the final database |
