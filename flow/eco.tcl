@@ -288,10 +288,15 @@ if {![regexp {eco-verify: (\S+) (\S+) (\S+) (\S+)} $verify -> new_setup new_setu
   error "eco: the timing of 5_eco_candidate.odb could not be read:\n$verify"
 }
 puts "eco: 5_eco_candidate.odb timed in a session of its own: [timing_text [list $new_setup $new_setup_tns $new_hold $new_hold_tns]]"
-if {$new_setup >= $setup && $new_hold >= $hold} {
+# Hold counts as kept while it stays met or within 0.05 ps. A swap off the hold paths still
+# moves hold by a fraction of a ps, and clean-2 dropped 10.6 ps of setup for that.
+set hold_kept [expr {$new_hold >= 0.0 || $new_hold >= $hold - 0.05}]
+if {$new_setup >= $setup && $hold_kept} {
   file rename -force $flow_dir/5_eco_candidate.odb $flow_dir/5_eco.odb
   puts "eco: 5_eco.odb holds the swaps"
 } else {
+  # file copy keeps the routed database's time, which made make run this stage again
   file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
+  file mtime $flow_dir/5_eco.odb [clock seconds]
   puts "eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged"
 }

@@ -25,7 +25,12 @@ The ECO stage read the routed timing and swapped 70 cells to SL::
     eco: 5_eco_candidate.odb timed in a session of its own: setup -60.4 ps (TNS -71.1), hold 0.3 ps (TNS 0.0)
     eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged
 
-The swaps gained 10.6 ps of setup, but the stage compares hold without tolerance and the swaps moved it by a fraction of a ps, so it kept the routed database. That test is wrong, and the flow after release 1.0 accepts a candidate whose hold stays met.
+The swaps gained 10.6 ps of setup, but the stage compares hold without tolerance and the swaps moved it by a fraction of a ps, so it kept the routed database. That test was wrong. Since release 1.0 the stage keeps a candidate whose hold stays met or within 0.05 ps, and gives a copied routed database the current file time. Run on a copy of clean-2's routed database at 3 threads, the corrected stage kept the swaps (eco-17)::
+
+    eco: 5_eco_candidate.odb timed in a session of its own: setup -60.4 ps (TNS -71.1), hold 0.3 ps (TNS 0.0)
+    eco: 5_eco.odb holds the swaps
+
+No sign-off ran on that database.
 
 Release 1.0: sign-off
 ---------------------
