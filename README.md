@@ -75,7 +75,7 @@ Known weaknesses:
 - Five mutants of the current draw survive (mutants2), so the mutants check fails and stands in the pending list. Two make one row of the data buffer never free (rows 171 and 174), and one ('~seen' stuck at 1) changes which free row is picked. The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows.
 - One control mutant survives as well (signoff-5, signoff-7 and signoff-8: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
 - Hold repair at global route keeps a 15 ps margin and puts delay cells at input ports where the hold path is short. On `noc_in_data[192]` such a cell (`HB4xp67`) drives the whole wire to the pass-through's first stage, which gives the worst setup path (-68.4 ps), the one capacitance miss and a slew miss of clean-2. Four more pass-through inputs miss setup by up to 28.6 ps.
-- The ECO stage repairs setup only by threshold-voltage swaps, which keep every wire. In clean-2 its swaps took setup from -71.0 to -60.4 ps, but the stage compared hold exactly and dropped them for a change of a fraction of a ps. No stage inserts buffers after detailed routing, so the signal slew misses (60 pins at SS) and the last hold miss (`phy_data[896]`, -5.6 ps) stay (`runs/eco_buffers.rst`).
+- The ECO stage repairs setup only by threshold-voltage swaps, which keep every wire. In clean-2 its swaps took setup from -71.0 to -60.4 ps, but the stage compared hold exactly and dropped them for a change of a fraction of a ps (corrected since release 1.0, eco-17). No stage inserts buffers after detailed routing, so the signal slew misses (60 pins at SS) and the last hold miss (`phy_data[896]`, -5.6 ps) stay (`runs/eco_buffers.rst`).
 - The `core_clk` tree reaches 400.8 ps at SS against its 350 ps limit, because the tree builder delays the free registers by 122 ps to match the gated `band_clk` branch. A tree stage that feeds the deep gates early (tree-4, `runs/closure_trials.rst`) reached 331 ps, a core skew of 55 ps and setup within 12 ps at the tree stage, but has not been routed and is not in release 1.0.
 - The banks' early branches are fixed buffers, so the banks arrive 17 to 38 ps earlier than planned at SS while they lie within 15 ps at FF for six of the eight.
 - In scan shift every port is timed against the mean of all three trees, so the outputs of the shorter `cfg_clk` tree (`axi_rdata`) miss output hold by 66.7 ps at SS.
