@@ -274,6 +274,81 @@ for {set round 1} {$round <= $rounds && [lindex $timing 2] < 0} {incr round} {
 }
 puts "eco: $swapped_hold cells slowed for hold"
 
+# Slew: the driver of each pin whose slew at the slow corner comes within ECO_SLEW_MARGIN of
+# the limit goes one flavour faster (R to L, L to SL), since a faster flavour drives a sharper
+# edge. Global route repairs slew before detailed routing only, and on clean-3 two hold cells
+# of its repair drove their registers 17 um away at 333 ps against 320. A swap is undone where
+# hold through the driver would fall under ECO_SLEW_HOLD at the fast corner, or where the round
+# leaves worst setup or hold worse than before it.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10.0}]
+set slew_hold [expr {[info exists ::env(ECO_SLEW_HOLD)] ? $::env(ECO_SLEW_HOLD) : 3.0}]
+proc slew_pins {limit} {
+  # The library limit is 320 ps; a design limit of limit ps makes the report list the pins
+  # within the margin. Every listed line must parse.
+  set_max_transition $limit [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set_max_transition 320 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name lim slew slack]} {
+      error "eco: slew report line not parsed: $line"
+    }
+    dict set pins $name $slew
+  }
+  return $pins
+}
+proc pin_driver {name} {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] eq "output"} { return [get_cells -of_objects $pin] }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} { return "" }
+  return [get_cells -of_objects $driver]
+}
+set faster {R L L SL}
+set swapped_slew 0
+set slew_limit [expr {320.0 - $slew_margin}]
+set before $timing
+set near [slew_pins $slew_limit]
+puts "eco: [dict size $near] pins within $slew_margin ps of the slew limit at the slow corner"
+set this_round {}
+dict for {name slew} $near {
+  set inst [pin_driver $name]
+  if {$inst eq "" || [dict exists $this_round $inst]} continue
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {[$master isBlock]} continue
+  set vt [flavour_of $inst]
+  if {![dict exists $faster $vt]} continue
+  if {[swap_flavour $inst [dict get $faster $vt]]} {
+    dict set this_round $inst $vt
+    puts "eco: slew at $name [format %.1f $slew] ps, [get_full_name $inst] from $vt to [dict get $faster $vt]"
+  }
+}
+set timing [timing_now]
+dict for {inst vt} $this_round {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  if {$worst < $slew_hold} {
+    swap_flavour $inst $vt
+    dict unset this_round $inst
+    puts "eco: [get_full_name $inst] back to $vt, hold through it [format %.1f $worst] ps"
+  }
+}
+set timing [timing_now]
+if {[lindex $timing 0] < [lindex $before 0] - 0.01 || [lindex $timing 2] < min($slew_hold, [lindex $before 2]) - 0.01} {
+  dict for {inst vt} $this_round { swap_flavour $inst $vt }
+  set this_round {}
+  set timing [timing_now]
+  puts "eco: slew swaps undone, [timing_text $timing]"
+}
+dict for {inst vt} $this_round { if {[dict get $faster $vt] eq "SL"} { incr sl } }
+set swapped_slew [dict size $this_round]
+set left [slew_pins 320]
+puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
+
 # Show that the wires are as routed
 set wires_after [wire_record $block]
 if {$wires_after ne $wires_before} { error "eco: the routed wires changed" }
