@@ -437,3 +437,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - slew-eco-1
+     - 651247e's ECO stage at 4 threads on clean-3's routed database
+     - 5_eco
+     - +3.2 (ECO timer)
+     - 0
+     - +4.5 (ECO timer)
+     - 0
+     - wires unchanged
+     - not counted
+     - not counted
+     - closure_trials.rst

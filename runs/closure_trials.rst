@@ -548,6 +548,23 @@ clean-3's routed figure at FF (-9.3 ps) was 12.9 ps better than its tree-stage e
 
 It was not routed in detail, and the shift mode was not timed at global route.
 
+Slew after detailed routing (slew-eco-1)
+----------------------------------------
+
+clean-3's sign-off found four pins over the 320 ps slew limit at SS in both modes: two hold cells that global-route repair put on ``noc_in_data[202]`` and ``noc_in_data[364]`` (``hold17214``, an ``HB1xp67`` in RVT, drives its register 17 um away) and the register pins they drive. No stage repaired slew after detailed routing. The ECO stage now lists the pins within 10 ps of the limit at the slow corner (the timer's own slew check with a design limit of 310 ps) and swaps each pin's driver one flavour faster, R to L or L to SL, which keeps its footprint and its wires. A swap is undone where hold through the driver would fall under 3 ps at the fast corner, and the whole step where it leaves setup or hold worse.
+
+The ECO stage of 651247e's ``flow/eco.tcl`` ran on clean-3's routed database with 4 threads (slew-eco-1)::
+
+    eco: 7 pins within 10.0 ps of the slew limit at the slow corner
+    eco: slew at noc_pipe.stage_one_data[202]$_DFF_P_/D 333.9 ps, hold17214 from R to L
+    eco: slew at noc_pipe.stage_one_data[364]$_DFF_P_/D 322.8 ps, hold18242 from R to L
+    eco: slew at noc_pipe.stage_one_data[489]$_DFF_P_/D 317.2 ps, hold18111 from R to L
+    eco: slew at _43766_/A 315.0 ps, noc_pipe.stage_one_data[275]$_DFF_P_ from L to SL
+    eco: 4 cells one flavour faster for slew, 0 pins over the limit at the slow corner, setup 3.2 ps (TNS 0.0), hold 4.5 ps (TNS 0.0)
+    eco: 5_eco_candidate.odb timed in a session of its own: setup 3.2 ps (TNS 0.0), hold 4.5 ps (TNS 0.0)
+
+The slews before the swaps are sign-off's to the tenth of a ps (333.9 and 322.8 ps at the register pins). Setup and hold are unchanged. Sign-off did not run on this database; the step runs in clean-4.
+
 What was not run
 ----------------
 
