@@ -448,3 +448,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - ports-1
+     - c72bba3 with the port registers steered to their mean (not committed), tree stage at 6 threads on clean-3's placement, stopped in the early-leaf step
+     - none written
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - closure_trials.rst

@@ -565,6 +565,42 @@ The ECO stage of 651247e's ``flow/eco.tcl`` ran on clean-3's routed database wit
 
 The slews before the swaps are sign-off's to the tenth of a ps (333.9 and 322.8 ps at the register pins). Setup and hold are unchanged. Sign-off did not run on this database; the step runs in clean-4.
 
+Port registers around their mean (ports-1)
+------------------------------------------
+
+clean-3 missed the project's port-register spread on ``core_clk`` (25.6 ps from the mean at SS and 29.3 ps at FF, against 20). Its port-register arrivals were dumped at the tree stage (placement parasitics) and from the extracted final database, register by register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` port registers (1,734)
+     - Tree stage, SS
+     - Tree stage, FF
+     - Routed, SS
+     - Routed, FF
+   * - Mean arrival (ps)
+     - 307.2
+     - 208.8
+     - 284.3
+     - 191.7
+   * - Farthest from the mean (ps)
+     - 21.7
+     - 27.8
+     - 25.6
+     - 29.3
+
+The tree stage already missed the bar. Its steering aims every group at the latest leaf less 4 ps, and that leaf (``clkbuf_leaf_119_core_clk_regs``, two port registers 21.7 ps after the mean at SS) lay far above the bulk, which ten rounds of added delay did not reach. Routing then moved each register against the mean by up to 21 ps either way (a standard deviation of 7.4 ps at SS and 8.1 ps at FF), by leaf: the balancing buffers under channel 1's gated output tree came out about 20 ps later than estimated and some free leaves 15 to 18 ps earlier. Every buffer from the root to channel 1's output registers (``gen_channel[1].egress_channel.output_gate`` and the buffers below it) is already in SLVT, so a flavour swap after routing cannot make them earlier.
+
+The steering was changed to aim each group at the mean of the port registers, delaying early groups and taking late groups' balancing buffers out, and the tree stage ran on clean-3's placement with 6 threads (ports-1)::
+
+    cts: core_clk port registers round 3, worst error 32.1 ps, 3 groups moved
+    cts: core_clk port registers round 12, worst error 32.1 ps, 1 groups moved
+    cts: after balancing, core_clk port registers at slow: mean 285.9 ps, spread 26.4 ps at ingress.capture_data[847]$_DFF_P_/CLK
+    cts: after balancing, core_clk port registers at fast: mean 204.4 ps, spread 28.2 ps at ingress.capture_data[847]$_DFF_P_/CLK
+    cts: after balancing, noc_clk port registers at slow: mean 268.0 ps, spread 16.6 ps at noc_pipe.out_data[396]$_DFF_P_/CLK
+
+One group moved in every round without its error changing, the spread came out worse than before, and ``noc_clk``'s too (16.6 against 12.5 ps at the same point). The trial was stopped in the early-leaf step and the change was not committed. With routing moving single leaves by up to 20 ps, a tree-stage balance alone is not enough; a balance on the global route's parasitics, or a routed-database step with footprint-keeping moves, would be needed, and neither was tried.
+
 What was not run
 ----------------
 
