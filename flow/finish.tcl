@@ -102,6 +102,84 @@ if {$view eq ""} {
 
   # The model takes the source latency in, so the clocks start at the ports
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name rxl_top_$view -cell_name rxl_top $flow_dir/rxl_top_$view.lib
+  write_timing_model -library_name rxl_top_$view -cell_name rxl_top $flow_dir/rxl_top_$view.model.lib
+
+  # Put the block's derates into the setup and hold arcs of the inputs
+  # write_timing_model leaves the session's derates out: the slow view of clean-3 came out byte
+  # for byte the same without them. The top derates the model's delay arcs (the outputs) by
+  # its own derates, but not its check arcs, so the inputs' setup and hold arcs of release 1.0
+  # were 16 to 37 ps optimistic at SS against flat timing (runs/handoff_views.rst). Each input's
+  # setup and hold values move by the slack that the derates take from it, edge by edge. The
+  # input delays count from the clock port for this, because the derated latency of a reference
+  # pin would otherwise enter the difference (13 ps on phy_data[0] of clean-3 at SS).
+  set source [open $flow_dir/rxl_top_$view.model.lib]
+  set lines [split [read $source] "\n"]
+  close $source
+  set related {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {related_pin : "([^"]+)"} $line -> clock_port]} { dict set related $pin $clock_port 1 }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![dict exists $related $name]} continue
+    set clock_ports [dict keys [dict get $related $name]]
+    if {[llength $clock_ports] != 1} { error "finish: $name has check arcs against [join $clock_ports {, }]" }
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {[get_full_name [get_property $candidate sources]] eq [lindex $clock_ports 0]} { set clock $candidate }
+    }
+    if {$clock eq ""} { error "finish: no clock at [lindex $clock_ports 0], the related pin of $name" }
+    unset_input_delay $port
+    set_input_delay -clock $clock 0 $port
+    lappend inputs $port
+  }
+  proc input_slacks {inputs} {
+    set slacks {}
+    foreach port $inputs {
+      foreach key {max_rise max_fall min_rise min_fall} {
+        dict set slacks [get_full_name $port] $key [get_property $port slack_$key]
+      }
+    }
+    return $slacks
+  }
+  set derated [input_slacks $inputs]
+  unset_timing_derate
+  set plain [input_slacks $inputs]
+
+  # Move each scalar constraint of a setup or hold arc; any other form stops the view
+  set out [open $flow_dir/rxl_top_$view.lib w]
+  set pin ""
+  set type ""
+  set edge ""
+  set moved 0
+  set largest 0.0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set type "" }
+    if {[regexp {timing_type : (\S+);} $line -> type]} {}
+    if {[regexp {(rise|fall)_constraint\((\S+)\)} $line -> edge template]} {
+      if {$template ne "scalar" && [dict exists $derated $pin] && $type in {setup_rising hold_rising}} {
+        error "finish: $pin has a $template constraint table, which the derate step cannot move"
+      }
+    }
+    if {[dict exists $derated $pin] && $type in {setup_rising hold_rising} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+      set key [expr {$type eq "setup_rising" ? "max" : "min"}]_$edge
+      set before [dict get $derated $pin $key]
+      set after [dict get $plain $pin $key]
+      if {![string is double -strict $before] || ![string is double -strict $after] || abs($before) > 1e6 || abs($after) > 1e6} {
+        error "finish: no $key slack at $pin to derate its $type arc"
+      }
+      set shift [expr {$after - $before}]
+      set largest [expr {max($largest, abs($shift))}]
+      set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+      incr moved
+    }
+    puts $out $line
+  }
+  close $out
+  file delete $flow_dir/rxl_top_$view.model.lib
+  puts [format "finish: %d setup and hold values of %d inputs moved by the derates, at most %.1f ps" $moved [llength $inputs] $largest]
   puts "finish: wrote $flow_dir/rxl_top_$view.lib"
 }
