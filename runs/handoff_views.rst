@@ -392,3 +392,76 @@ Not checked
 * The SRAMs have no layout, so the GDS holds their cells empty and the check compares only the block's own pins and outline.
 * The parasitics were not compared with sign-off's own extraction, beyond the flat worst slacks, which are equal.
 * The views were not rebuilt for this record. They are clean-1's, from its finishing and view sessions at 8 threads.
+
+Derates in the input arcs (views-derate-1)
+------------------------------------------
+
+The timing models of release 1.0 were optimistic at every input, by 16 to 37 ps of setup and 12 to 34 ps of hold at SS. ``write_timing_model`` leaves the session's derates out: the slow view of clean-3, written once with the 5% derates of the functional constraints and once after ``unset_timing_derate``, came out byte for byte the same. A top derates the model's delay arcs (the outputs) by its own derates, but a setup or hold arc takes no derate, so the block's own 5% on its internal clock and data paths was lost at the inputs.
+
+The view step of 7821d5a moves each input's setup and hold values by the slack that the derates take from that input, edge by edge, in the same session after the model is written. The input delays count from the clock port for this, since the derated latency of a reference pin would otherwise enter the difference (13.4 ps of setup on ``phy_data[0]`` at SS). A constraint in any form other than a scalar, or an input without a slack, stops the step. The views were written from clean-3's final database with 2 threads each::
+
+    finish: 6810 setup and hold values of 1704 inputs moved by the derates, at most 34.0 ps
+    finish: 6810 setup and hold values of 1704 inputs moved by the derates, at most 20.1 ps
+
+and the flat and model steps of ``scripts/check_views.tcl`` compared them with clean-3's flat timing:
+
+.. list-table:: Model slack minus flat slack on clean-3 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``phy_*``
+     - -0.3 to +4.3
+     - -2.0 to +2.0
+     - +0.4 to +1.7
+     - -0.5 to +0.6
+   * - ``ch_*_ready``
+     - -0.1 to +0.5
+     - +1.6 to +2.0
+     - +0.4 to +0.6
+     - +0.3 to +0.6
+   * - AXI4-Lite inputs
+     - -2.8 to -1.9
+     - +3.6 to +4.2
+     - +0.6 to +1.0
+     - -0.6 to -0.2
+   * - ``noc_in_*``
+     - -1.2 to +10.7
+     - -9.4 to +2.6
+     - -1.6 to +5.2
+     - -4.4 to +0.8
+   * - ``scan_in*``
+     - -2.5 to +0.2
+     - +0.9 to +4.1
+     - +0.4 to +3.0
+     - -2.6 to +0.6
+   * - channel outputs
+     - +5.3 to +6.8
+     - +13.2 to +18.9
+     - +2.0 to +3.2
+     - +8.3 to +12.0
+   * - ``tx_*``
+     - +5.3 to +5.6
+     - +9.4 to +17.9
+     - +2.0 to +2.3
+     - +6.3 to +11.0
+   * - AXI4-Lite outputs
+     - +7.4 to +7.6
+     - +4.0 to +112.6
+     - +1.3 to +1.6
+     - +4.6 to +62.5
+   * - ``noc_out_*``
+     - +4.3 to +5.4
+     - +10.7 to +16.4
+     - -1.2 to -0.3
+     - +8.7 to +12.2
+   * - ``scan_out*``
+     - +4.4 to +7.4
+     - +6.2 to +14.6
+     - -1.1 to +2.2
+     - +5.2 to +10.2
+
+The inputs now agree with flat timing within 5 ps, but for three ``noc_in`` setup slacks at SS (up to +10.7 ps). The model check still fails, with 1,277 port slacks more than 10 ps off at SS and 730 at FF, all but three of them outputs' hold. An output has one delay arc, which the top uses for its late and its early arrival alike; the model's arc follows the late path, so the early arrival at an output reads 8 to 19 ps later than flat timing, and up to 112 ps later at the AXI4-Lite handshake outputs, whose earliest path is much shorter than their latest. This is left as it is: a top that reads these views should time hold at the block's outputs with that margin, or with the block's netlist and parasitics. The views in this section were written in a scratch folder and are not what ``make`` rebuilt; ``make check-views`` did not run on them.
