@@ -49,6 +49,26 @@ if {[info exists ::env(ECO_VERIFY)]} {
   exit 0
 }
 
+# Hold in scan shift of a written database, in a session of its own (called by the ECO below)
+# It prints the worst hold slack of the shift mode and every cell on a path under the margin.
+if {[info exists ::env(ECO_SHIFT)]} {
+  set design_input $::env(ECO_SHIFT)
+  source flow/common.tcl
+  read_spef -corner slow $flow_dir/5_eco_start.spef
+  read_spef -corner fast $flow_dir/5_eco_start.spef
+  set ::clock_tree_built 1
+  source constraints/rxl_top.shift.sdc
+  puts [format "eco-shift: %.3f" [worst_slack -min]]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $::env(ECO_SHIFT_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [get_property $pin is_clock]} continue
+      puts "eco-shift-cell: [[$iterm getInst] getName]"
+    }
+  }
+  exit 0
+}
+
 set design_input 5_route.odb
 source flow/common.tcl
 set block [ord::get_db_block]
@@ -348,6 +368,46 @@ dict for {inst vt} $this_round { if {[dict get $faster $vt] eq "SL"} { incr sl }
 set swapped_slew [dict size $this_round]
 set left [slew_pins 320]
 puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
+
+# Hold in scan shift: the cells of shift-mode hold paths under ECO_SHIFT_MARGIN at either corner
+# go one flavour slower where functional setup through every pin of the cell keeps 40 ps. The
+# functional session above cannot time the shift mode, whose port budgets count from the mean
+# of all three trees, so each round writes the database and times that mode in a session of its
+# own. clean-4's sign-off missed output hold in shift by 2.7 ps at FF on axi_rresp[1].
+set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 3.0}]
+set swapped_shift 0
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $flow_dir/5_eco_shift.odb
+  set report [exec env ECO_SHIFT=5_eco_shift.odb ECO_SHIFT_MARGIN=$shift_margin FLOW_DIR=$flow_dir \
+    openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
+  if {![regexp {eco-shift: (\S+)} $report -> shift_hold]} { error "eco: the shift-mode timing could not be read:\n$report" }
+  set names [lsort -unique [lmap {whole name} [regexp -all -inline -line {^eco-shift-cell: (.*)$} $report] { set name }]]
+  puts [format "eco: shift hold %.1f ps, %d cells on shift hold paths under %.1f ps" $shift_hold [llength $names] $shift_margin]
+  if {$shift_hold >= $shift_margin || $round == 4} break
+  set this_round {}
+  foreach name $names {
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1} { error "eco: shift-mode cell $name not found" }
+    set vt [flavour_of $inst]
+    if {![dict exists $slower $vt]} continue
+    set pins [lmap pin [get_pins -of_objects $inst] { if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} continue; set pin }]
+    # Pins with no functional setup path (the scan enable, a false path) do not count
+    set tight 0
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < 40} { set tight 1 }
+    }
+    if {$tight} continue
+    if {[swap_flavour $inst [dict get $slower $vt]]} { dict set this_round $inst $vt }
+  }
+  set timing [timing_now]
+  dict for {inst vt} $this_round { if {$vt eq "SL"} { incr sl -1 } }
+  incr swapped_shift [dict size $this_round]
+  puts "eco: shift round $round, [dict size $this_round] cells slowed, [timing_text $timing]"
+  if {![dict size $this_round]} break
+}
+file delete $flow_dir/5_eco_shift.odb
+puts "eco: $swapped_shift cells slowed for hold in scan shift"
 
 # Show that the wires are as routed
 set wires_after [wire_record $block]
