@@ -459,3 +459,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - shift-eco-1
+     - 26efee1's ECO stage at 4 threads on clean-4's routed database
+     - 5_eco
+     - +4.5 (ECO timer)
+     - 0
+     - +4.1 func, +6.7 shift (ECO timer)
+     - 0
+     - wires unchanged
+     - not counted
+     - not counted
+     - closure_trials.rst

@@ -601,6 +601,24 @@ The steering was changed to aim each group at the mean of the port registers, de
 
 One group moved in every round without its error changing, the spread came out worse than before, and ``noc_clk``'s too (16.6 against 12.5 ps at the same point). The trial was stopped in the early-leaf step and the change was not committed. With routing moving single leaves by up to 20 ps, a tree-stage balance alone is not enough; a balance on the global route's parasitics, or a routed-database step with footprint-keeping moves, would be needed, and neither was tried.
 
+Hold in scan shift after detailed routing (shift-eco-1)
+-------------------------------------------------------
+
+clean-4's sign-off (signoff-12) missed output hold in scan shift on one port by 2.7 ps at FF::
+
+    fail output_hold/shift/FF: -0.002655 ns (at least 0), cfg_regs.axi_rresp[1]$_SDFFE_PN0P_/QN to axi_rresp[1]; 1 of 1225 endpoints miss, by 0.002655 ns in all
+
+The ECO stage timed the functional mode only. It now also writes its database after the slew step and times the shift mode in a session of its own (the shift constraints count every port from the register nearest the mean of all three trees, which the functional session cannot hold). The cells of each shift-mode hold path under 3 ps go one flavour slower, SL to L or L to R, where every pin of the cell keeps 40 ps of functional setup, and the stage repeats until the shift hold is met or no cell is left. The ECO stage of 26efee1 ran on clean-4's routed database with 4 threads (shift-eco-1)::
+
+    eco: shift hold -9.4 ps, 4 cells on shift hold paths under 3.0 ps
+    eco: shift round 1, 4 cells slowed, setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+    eco: shift hold 1.7 ps, 4 cells on shift hold paths under 3.0 ps
+    eco: shift round 2, 2 cells slowed, setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+    eco: shift hold 6.7 ps, 0 cells on shift hold paths under 3.0 ps
+    eco: 5_eco_candidate.odb timed in a session of its own: setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+
+The stage's session holds both corners, and reads the shift hold 6.7 ps worse than sign-off did on the same database (-9.4 against -2.7 ps), so its 3 ps margin is larger at sign-off. Functional setup and hold did not move. The stage then ran within ``make signoff`` on clean-4 at 8 threads (signoff-13, ``runs/clean_rebuild.rst``).
+
 What was not run
 ----------------
 
