@@ -49,20 +49,56 @@ if {[info exists ::env(ECO_VERIFY)]} {
   exit 0
 }
 
-# Hold in scan shift of a written database, in a session of its own (called by the ECO below)
-# It prints the worst hold slack of the shift mode and every cell on a path under the margin.
+# Hold in scan shift of a written database at one corner, in a session of its own (called by the
+# ECO below). It prints the worst hold slack of the shift mode and every cell on a path under the
+# margin. The session holds that corner alone, as sign-off does: the shift constraints count every
+# port from the register nearest the mean arrival, and with both corners loaded the timer picked
+# other registers and other paths than sign-off (clean-4: -9.4 ps elsewhere against sign-off's
+# -2.7 ps on axi_rresp[1], which the first shift step never touched).
 if {[info exists ::env(ECO_SHIFT)]} {
-  set design_input $::env(ECO_SHIFT)
-  source flow/common.tcl
-  read_spef -corner slow $flow_dir/5_eco_start.spef
-  read_spef -corner fast $flow_dir/5_eco_start.spef
+  set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set process [dict get {slow SS fast FF} $::env(ECO_SHIFT_CORNER)]
+  read_db $flow_dir/$::env(ECO_SHIFT)
+  suppress_message STA 1111
+  suppress_message STA 1140
+  suppress_message STA 1212
+  # The clock gates' "when" condition on their clock arc, (ENA) + (!ENA * SE), stops OpenSTA from
+  # passing a rising edge while scan_en is held at 1, which leaves the gated registers out of the
+  # mean arrival; sign-off reads the sequential libraries without it, and so does this session,
+  # from a copy written here into the flow folder.
+  file mkdir $flow_dir/eco_liberty
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set library [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+      if {$group eq "SEQ"} {
+        set text [exec zcat -f $library]
+        set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text "" text]
+        if {!$count} { error "eco: no clock-gate condition found in $library" }
+        set library $flow_dir/eco_liberty/asap7sc7p5t_SEQ_${vt}_${process}.lib
+        set handle [open $library w]
+        puts -nonewline $handle $text
+        close $handle
+      }
+      read_liberty $library
+    }
+  }
+  foreach master {fakeram_256x128 fakeregfile_64x64} { read_liberty $platform_dir/lib/NLDM/$master.lib }
+  read_spef $flow_dir/5_eco_start.spef
   set ::clock_tree_built 1
   source constraints/rxl_top.shift.sdc
+  read_spef $flow_dir/5_eco_start.spef
   puts [format "eco-shift: %.3f" [worst_slack -min]]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $::env(ECO_SHIFT_MARGIN)] {
-    foreach pin [[$path_end path] pins] {
+    # The path's pins run from its end to the clock source; the data path starts after the
+    # launching register's clock pin, and the clock tree before it is left alone.
+    set pins [lreverse [[$path_end path] pins]]
+    puts "eco-shift-end: [get_full_name [lindex $pins end]] [format %.1f [expr {[$path_end slack] * 1e12}]]"
+    set start [lsearch -exact [lmap pin $pins { get_property $pin is_register_clock }] 1]
+    if {$start < 0} continue
+    foreach pin [lrange $pins [expr {$start + 1}] end] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [get_property $pin is_clock]} continue
+      if {$iterm eq "NULL"} continue
       puts "eco-shift-cell: [[$iterm getInst] getName]"
     }
   }
@@ -378,10 +414,18 @@ set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT
 set swapped_shift 0
 for {set round 1} {$round <= 4} {incr round} {
   write_db $flow_dir/5_eco_shift.odb
-  set report [exec env ECO_SHIFT=5_eco_shift.odb ECO_SHIFT_MARGIN=$shift_margin FLOW_DIR=$flow_dir \
-    openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
-  if {![regexp {eco-shift: (\S+)} $report -> shift_hold]} { error "eco: the shift-mode timing could not be read:\n$report" }
-  set names [lsort -unique [lmap {whole name} [regexp -all -inline -line {^eco-shift-cell: (.*)$} $report] { set name }]]
+  set shift_hold 1e9
+  set names {}
+  foreach corner {slow fast} {
+    set report [exec env ECO_SHIFT=5_eco_shift.odb ECO_SHIFT_CORNER=$corner ECO_SHIFT_MARGIN=$shift_margin FLOW_DIR=$flow_dir \
+      openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
+    if {![regexp {eco-shift: (\S+)} $report -> corner_hold]} { error "eco: the shift-mode timing at $corner could not be read:\n$report" }
+    set shift_hold [expr {min($shift_hold, $corner_hold)}]
+    set ends [lmap {whole end} [regexp -all -inline -line {^eco-shift-end: (.*)$} $report] { set end }]
+    foreach end [lrange $ends 0 4] { puts "eco: shift hold at $corner, $end ps" }
+    lappend names {*}[lmap {whole name} [regexp -all -inline -line {^eco-shift-cell: (.*)$} $report] { set name }]
+  }
+  set names [lsort -unique $names]
   puts [format "eco: shift hold %.1f ps, %d cells on shift hold paths under %.1f ps" $shift_hold [llength $names] $shift_margin]
   if {$shift_hold >= $shift_margin || $round == 4} break
   set this_round {}
