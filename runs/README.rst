@@ -470,3 +470,25 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not counted
      - not counted
      - closure_trials.rst
+   * - clean-4
+     - 73143b6 (``make signoff`` in a clean clone at 8 threads; the ECO stage and those after it rerun at 26efee1 and 73143b6)
+     - 6_final, signoff-12 to signoff-14
+     - +8.2
+     - 0
+     - +4.1 func, +2.4 shift (at FF)
+     - 0
+     - 0 in sign-off and in the router's report
+     - 8429.4
+     - 54755
+     - clean_rebuild.rst
+   * - shift-eco-2
+     - 73143b6's ECO stage within clean-4's fourth pass
+     - 5_eco
+     - +4.5 (ECO timer)
+     - 0
+     - +4.1 func, +2.4 shift (ECO timer)
+     - 0
+     - wires unchanged
+     - not counted
+     - not counted
+     - clean_rebuild.rst

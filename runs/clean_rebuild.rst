@@ -1,6 +1,135 @@
 Clean rebuilds with ``make signoff``
 =====================================
 
+clean-4
+-------
+
+Run clean-4 is ``make FLOW_THREADS=8 signoff`` in a fresh clone of 2a52d69 with an empty ``build/``, from synthesis to GDS, with the tree stage's own tap for each macro (tap-1) and the ``cfg_clk`` lead of 10 ps (lead-1). While it routed, the ECO stage's slew step (651247e) and the derates of the timing views (7821d5a) were copied into the clone, before make reached those stages, so the first pass built what the flow of 7821d5a rebuilds. The clone then took 26efee1 and 73143b6, and ``make signoff`` ran twice more from the ECO stage, since nothing before it had changed. Its database is therefore what ``make signoff`` rebuilds at 73143b6.
+
+Stage times: synthesis to placement 7 minutes, clock trees 25, global route with repair 36, detailed route 54, ECO 6 (also in the fourth pass, with the shift-mode step), finishing, views and constraints 13, sign-off 23.
+
+Global route met the gate::
+
+    route: core_clk worst setup slack 15.082158 ps against -47.05880125 ps: ok
+    route: cfg_clk worst setup slack 304.793762 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 36.111225 ps against -50.0 ps: ok
+    route: worst hold slack 8.911760254275768 ps against 0 ps: ok
+
+Detailed routing ended with no violation; the wires are 791,424 um on M2 to M7 with 725,046 vias. Setup was met after routing for the first time, so the ECO stage swapped no cell for setup or hold; its slew step swapped three drivers one flavour faster::
+
+    eco: routed worst setup slack 4.5 ps (TNS 0.0), hold slack 4.1 ps (TNS 0.0)
+    eco: 4 pins within 10.0 ps of the slew limit at the slow corner
+    eco: 3 cells one flavour faster for slew, 0 pins over the limit at the slow corner, setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+
+clean-4: sign-off
+~~~~~~~~~~~~~~~~~
+
+signoff-12, the run within the first pass of ``make signoff`` (``--record``, 8 cores, 23 minutes), ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 24 passed; failed: electrical; open: mutants, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` failed only on its pending row, since no pin is over its slew limit any more. The one open slack item is the output hold in scan shift::
+
+    fail output_hold/shift/FF: -0.002655 ns (at least 0), cfg_regs.axi_rresp[1]$_SDFFE_PN0P_/QN to axi_rresp[1]; 1 of 1225 endpoints miss, by 0.002655 ns in all
+
+.. list-table:: Misses of clean-4 against clean-3
+   :header-rows: 1
+
+   * - Item
+     - clean-3 (signoff-10)
+     - clean-4 (signoff-12)
+   * - setup, both modes
+     - +4.9 ps at SS, +119.6 TT, +158.1 FF
+     - +8.2 ps at SS, +162.5 TT, +248.6 FF
+   * - hold, func
+     - +17.9 ps at SS, +15.0 TT, +4.5 FF
+     - +17.3 ps at SS, +14.5 TT, +4.1 FF
+   * - hold, shift
+     - outputs -9.3 ps at FF (21 of 1,225)
+     - outputs -2.7 ps at FF (1 of 1,225, ``axi_rresp[1]``); met at SS (+17.3) and TT (+13.7)
+   * - clock slew, TT
+     - 52.1 ps
+     - 49.5 ps
+   * - signal slew
+     - 4 pins at SS
+     - met, 305.8 ps at most at SS
+   * - capacitance
+     - met
+     - met, 18.2 fF at most against 23.0
+   * - mutants
+     - 25 of 30, control 19 of 20
+     - 25 of 30, control 19 of 20
+
+Every other check passed: DRC deck, LVS, routing, IR drop (VDD 2.01%, VSS 1.90%), equivalence, gate-level simulation (24 of 24), parasitics, power (104.2 mW at TT on the workload, of which 67.6 mW in the macros and 9.9 mW in the clock network), crossings, constraints, exceptions, clocks (sign-off's port skew on ``core_clk`` 39.4 ps at SS against 47.1) and the RTL, bench and coverage checks. The final netlist holds 54,755 placed cells and the 12 macros, 8,429.4 um2 of standard cells.
+
+The clone then took 26efee1, whose ECO stage also times the shift mode, and ``make signoff`` ran again from the ECO stage (signoff-13). With both corners loaded in its session the step picked other port references than sign-off and slowed six cells on other paths; signoff-13 read the same -2.7 ps on ``axi_rresp[1]`` (shift-eco-1, ``runs/closure_trials.rst``). 73143b6 times that mode one corner a session, with the clock gates' enable condition taken out of the sequential libraries as sign-off does, and then reads sign-off's figure. The clone took it while the measurements of signoff-13's pass were still running, and the two passes ran side by side for 15 minutes and both rebuilt the ECO stage. Both were stopped, the ECO stage's outputs and everything after them were deleted, and ``make signoff`` ran once more from the ECO stage (the fourth pass)::
+
+    eco: shift hold -2.7 ps, 42 cells on shift hold paths under 3.0 ps
+    eco: shift round 1, 28 cells slowed, setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+    eco: shift hold at fast, ingress.capture_valid$_SDFF_PN0_/D 2.4 ps
+    eco: shift hold 2.4 ps, 0 cells on shift hold paths under 3.0 ps
+    eco: 5_eco_candidate.odb timed in a session of its own: setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
+
+signoff-14, the run within the fourth pass (``--record``, 8 cores, 23 minutes), ends::
+
+    SIGNOFF OPEN rxl_top (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold are met in both modes at every corner: setup +8.2 ps at SS, +162.5 at TT and +248.6 at FF; hold in func +17.3, +14.5 and +4.1 ps; in scan shift the inputs' hold +2.4 ps at FF (``phy_valid`` into ``ingress.capture_valid``) and the outputs' hold +3.5 ps at FF (``axi_rvalid``), +21.8 at TT and +53.3 at SS. The ECO stage's shift step read the shift hold within 0.1 ps of sign-off. Every other figure is that of signoff-12. The mutants check is the only open item: 25 of 30 caught, control 19 of 20.
+
+clean-4: the project's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on the database of the fourth pass, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - clean-3
+     - clean-4
+   * - Utilization, placed
+     - at most 70%
+     - 54.9%
+     - 54.9%
+   * - ``core_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 299.8 / 215.6 ps
+     - 306.2 / 223.1 ps
+   * - ``noc_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 209.9 / 140.6 ps
+     - 209.1 / 140.1 ps
+   * - Skew among unscheduled sinks, SS / FF
+     - 80 ps
+     - core 62.6 / 60.3, cfg 5.3 / 5.3, noc 23.5 / 20.1 ps
+     - core 83.1 / 68.6 (fails at SS), cfg 5.6 / 5.6, noc 24.1 / 20.7 ps
+   * - Port-register spread, SS / FF
+     - 20 ps
+     - core 25.6 / 29.3 (fails), cfg 3.3 / 3.6, noc 14.7 / 12.4 ps
+     - core 29.2 / 35.1 (fails), cfg 3.5 / 3.8, noc 15.8 / 13.5 ps
+   * - Scheduled arrivals within 15 ps of plan
+     - every figure
+     - 180 of 210
+     - 175 of 210 (banks 0 to 3, 5 and 6 17 to 31 ps early, queues 2 and 3 24 to 35 ps late at SS)
+   * - Hold buffers
+     - under 10% of cell area
+     - 8.5% (7,036 cells)
+     - 8.5% (7,061 cells, 719.4 um2)
+   * - SLVT share
+     - at most 28%
+     - 8.7%
+     - 8.6%
+   * - Clock slew, SS / FF (reported only)
+     - none in the SDC
+     - 130.1 / 127.9 ps
+     - 153.8 / 153.4 ps at ``clkbuf_leaf_1_core_clk/A``
+
+The tap of its own for each macro (tap-1) did not bring queues 2 and 3 within 15 ps of plan after routing, and the ``core_clk`` skew and port-register spread grew against clean-3; neither was diagnosed further in this run. The scan shift simulation of the final netlist passed (all 16 chains shift 200 bits), and so did the four-state reset simulation (389 cycles, no unknown control output). The fourth pass of ``make signoff`` ended ``signoff: failed: measurements``, since the skew, the port-register spread and the offsets miss their limits.
+
+``signoff run --early`` on clean-4's placed database passes its four checks. ``make check-views CHECK_THREADS=2`` on the views of the fourth pass: the layout, abstract and netlist agree with the database, and the functional constraints read alone give every port slack within 2 ps of flat timing at SS and FF. The timing models fail on the outputs' hold alone but for three ``noc_in`` setup slacks at SS (1,278 port slacks more than 10 ps off at SS, 661 at FF; ``runs/handoff_views.rst``), and the shift constraints read alone give -9.4 ps of hold at FF, because they count every port from one register for both corners. No ``--release`` run was made.
+
+
 clean-3
 -------
 

@@ -617,7 +617,7 @@ The ECO stage timed the functional mode only. It now also writes its database af
     eco: shift hold 6.7 ps, 0 cells on shift hold paths under 3.0 ps
     eco: 5_eco_candidate.odb timed in a session of its own: setup 4.5 ps (TNS 0.0), hold 4.1 ps (TNS 0.0)
 
-The stage's session holds both corners, and reads the shift hold 6.7 ps worse than sign-off did on the same database (-9.4 against -2.7 ps), so its 3 ps margin is larger at sign-off. Functional setup and hold did not move. The stage then ran within ``make signoff`` on clean-4 at 8 threads (signoff-13, ``runs/clean_rebuild.rst``).
+The stage's session held both corners and read the shift hold on other paths than sign-off: within ``make signoff`` on clean-4 (signoff-13) the six swaps left sign-off's -2.7 ps on ``axi_rresp[1]`` as it was. The shift constraints count every port from the register nearest the mean arrival, and that register differed. Two causes showed when the step's session was run alone at FF on signoff-13's database: with both corners loaded the mean mixes them, and the kit's clock gates carry a ``when`` condition on their clock arc, ``(ENA) + (!ENA * SE)``, under which OpenSTA passes no rising edge while ``scan_en`` is held at 1, so the gated registers dropped out of the mean. Sign-off reads the sequential libraries without that condition. With one corner a session and a copy of the libraries without it (73143b6, shift-eco-2), the session read -2.655 ps on ``axi_rresp[1]``, sign-off's figure, and a reference register 13 ps later than before. Within clean-4's fourth pass the step then slowed 28 cells and left +2.4 ps at FF, and signoff-14 read +2.4 ps on the inputs and +3.5 ps on the outputs (``runs/clean_rebuild.rst``).
 
 What was not run
 ----------------

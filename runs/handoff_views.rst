@@ -465,3 +465,12 @@ and the flat and model steps of ``scripts/check_views.tcl`` compared them with c
      - +5.2 to +10.2
 
 The inputs now agree with flat timing within 5 ps, but for three ``noc_in`` setup slacks at SS (up to +10.7 ps). The model check still fails, with 1,277 port slacks more than 10 ps off at SS and 730 at FF, all but three of them outputs' hold. An output has one delay arc, which the top uses for its late and its early arrival alike; the model's arc follows the late path, so the early arrival at an output reads 8 to 19 ps later than flat timing, and up to 112 ps later at the AXI4-Lite handshake outputs, whose earliest path is much shorter than their latest. This is left as it is: a top that reads these views should time hold at the block's outputs with that margin, or with the block's netlist and parasitics. The views in this section were written in a scratch folder and are not what ``make`` rebuilt; ``make check-views`` did not run on them.
+
+View checks on clean-4
+----------------------
+
+``make check-views CHECK_THREADS=2`` ran in clean-4's clone on the views of its fourth pass (73143b6). The layout, the abstract and the netlist agree with the database (2,988 pins, 54,767 instances), and the functional constraints read alone give every port slack within 2 ps of flat timing at both corners (worst setup +8.75 ps and hold +17.25 ps at SS, +247.84 and +4.13 ps at FF). The shift constraints read alone give -9.43 ps of hold at FF, against sign-off's +2.4 ps, because they count every port from one register for both corners. The timing models differ from flat timing as on clean-3 (views-derate-1): the inputs within -9.2 to +12.0 ps at SS (three ``noc_in`` setup slacks over 10 ps) and the outputs' hold 8 to 19 ps optimistic, up to 113.8 ps at the AXI4-Lite handshake outputs, with 1,278 port slacks more than 10 ps off at SS and 661 at FF::
+
+    check-views: failed: model-slow model-fast
+
+``make test-views-broken`` did not run on these views.
