@@ -95,7 +95,7 @@ The latency bound is 9 core cycles from the ingress register to the channel outp
 
 On an empty block the first slot reaches the output register at edge 7. At the full input rate the banks of a half are written at edges 3 and 4, those of the next half at 5 and 6, and those of the one after at 7 and 8. The first slot's bank can therefore be busy at edge 6 (second group of the next half) and at edge 7 (first group of the half after), which moves the read to edge 8 and the output to edge 9. A bank is never busy three edges in a row at the full rate, because one half writes each bank once and halves come every other cycle. So the bound of 9 holds only if the first slot wins the bank at its first free edge.
 
-Two rules give it that edge. A channel whose queue, skid buffer and output register are empty wins at every bank arbiter. Because the next half's entry can enter the queue at edge 5, before the delayed read at edge 8, emptiness alone is not enough, so the first slot of a half that reaches an idle channel is marked urgent and keeps the mark until it is granted. Urgent requests win at each bank, oldest half first, and the others are served round robin. Each slot position belongs to one channel in a half, so two urgent requests for one bank belong to different halves, and the older half's request goes first. The younger half was captured at least two cycles later, so its own bound ends at least two edges later.
+Two rules give it that edge. A channel whose queue, skid buffer and output register are empty wins at every bank arbiter. Because the next half's entry can enter the queue at edge 5, before the delayed read at edge 8, emptiness alone is not enough, so the first slot of a half that reaches an idle channel is marked urgent and keeps the mark until it is granted. A disabled channel is never granted, so it takes no mark and drops the one it holds, which would otherwise rank ahead of the marks of idle channels when it is enabled again. Urgent requests win at each bank, oldest half first, and the others are served round robin. Each slot position belongs to one channel in a half, so two urgent requests for one bank belong to different halves, and the older half's request goes first. The younger half was captured at least two cycles later, so its own bound ends at least two edges later.
 
 For a held message the bound counts from the capture of the half 1 that completes it. Half 0's entry is written at edge 3 with the straddling slots marked held, and the channel stops at a held slot until its next queue entry exists. That entry is half 1's, written at edge 3 of half 1, so the held slots leave on the same schedule as half 1's own slots.
 
@@ -193,7 +193,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous: a ``cfg_clk`` register launches on every second ``core_clk`` edge and is captured one ``core_clk`` period later at the latest. Nothing crosses between ``noc_clk`` and the other clocks.
 
-Each of ``core_rst_n`` and ``cfg_rst_n`` is released through a two-flop synchronizer with asynchronous clear in its own domain. All other flip-flops use synchronous reset from the synchronizer, because no ASAP7 scan flip-flop has an asynchronous reset. In scan test (``test_mode`` = 1) the synchronizers pass the reset port straight through, so the tester controls reset directly. The pass-through has no reset.
+Each of ``core_rst_n`` and ``cfg_rst_n`` is sampled by a two-flop synchronizer without reset in its own domain, for the assertion and the release alike. All other flip-flops use synchronous reset from it, because no ASAP7 scan flip-flop has an asynchronous reset, so a domain takes its reset values at one edge and the other domain, which reads its limits, enables, counters and status, never sees them part reset. A second ``cfg_clk`` synchronizer, with asynchronous clear, takes the AXI4-Lite ready and valid outputs low at the assertion. In scan test (``test_mode`` = 1) the synchronizers pass the reset port straight through, so the tester controls reset directly. The pass-through has no reset.
 
 There are two modes. ``func`` runs the three functional clocks with ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and clocks every flip-flop from ``scan_clk``, which the tester drives on the three clock ports. Each of the 16 chains stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The tester resets the block with ``test_mode`` high before the first shift and holds ``core_rst_n`` and ``cfg_rst_n`` released through every shift, because an assertion would clear the chains. It ignores the functional outputs while it shifts.
 

@@ -65,11 +65,13 @@ namespace eval scan_stitch {
     return $port
   }
 
-  # A flop whose data comes straight from a flop of another domain is a synchronizer's first stage.
+  # A flop whose data comes straight from a flop of another domain, or from a reset port, is a
+  # synchronizer's first stage.
   proc first_stage {flop domain domains} {
     set net [[$flop findITerm D] getNet]
     while {$net ne "NULL"} {
       lassign [driver $net] kind term
+      if {$kind eq "port"} { return [regexp {_rst_n$} [$term getName]] }
       if {$kind ne "pin"} { return 0 }
       set inst [$term getInst]
       set master [master_of $term]

@@ -4,7 +4,7 @@
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb flow/common.tcl flow/cts.tcl flow/clock_offsets.csv scripts/clock_sinks.tcl constraints/rxl_top.func.sdc
 GROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb flow/common.tcl flow/route.tcl constraints/rxl_top.func.sdc
 ROUTE_INPUTS = $(FLOW_DIR)/5_groute.odb $(FLOW_DIR)/5_groute.gate flow/common.tcl flow/route.tcl constraints/rxl_top.func.sdc
-ECO_INPUTS = $(FLOW_DIR)/5_route.odb flow/common.tcl flow/eco.tcl constraints/rxl_top.func.sdc
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb flow/common.tcl flow/eco.tcl constraints/rxl_top.func.sdc constraints/rxl_top.shift.sdc
 FINISH_INPUTS = $(FLOW_DIR)/5_eco.odb flow/common.tcl flow/finish.tcl constraints/rxl_top.func.sdc
 VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/finish.tcl constraints/rxl_top.func.sdc
 

@@ -118,9 +118,11 @@ module rxl_bank_arbiter #(
     assign queue_read[c] = has_unread[c] & (~entry_valid | finishing);
 
     // mark the first slot of a channel that was idle
+    // A disabled channel is never granted, so it holds no mark: one kept through the disable would
+    // rank ahead of the marks that idle channels take while it is off.
     assign drained = ~output_valid[c] & (outstanding == 3'd0) & ~has_unread[c];
-    assign set_normal = queue_write[c] & drained & ~entry_valid & ~entry_all_held[c];
-    assign set_held[c] = queue_write[c] & drained & entry_valid & ((pending & ~held) == 8'd0);
+    assign set_normal = queue_write[c] & drained & ~entry_valid & ~entry_all_held[c] & channel_enable[c];
+    assign set_held[c] = queue_write[c] & drained & entry_valid & ((pending & ~held) == 8'd0) & channel_enable[c];
     assign set_urgent[c] = set_normal | set_held[c];
 
     // advance the entry
@@ -137,7 +139,7 @@ module rxl_bank_arbiter #(
         end else begin
           issued <= issued | won[c];
         end
-        urgent[c] <= set_urgent[c] | (urgent[c] & ~granted[c]);
+        urgent[c] <= (set_urgent[c] | (urgent[c] & ~granted[c])) & channel_enable[c];
         if (finishing) begin
           base <= base + count_ones(entry_mask);
         end

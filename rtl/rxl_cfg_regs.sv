@@ -5,6 +5,7 @@
 module rxl_cfg_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_output_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        axi_awvalid,
@@ -113,6 +114,10 @@ module rxl_cfg_regs (
   assign write_word = axi_awaddr[11:2];
   assign read_word = axi_araddr[11:2];
 
+  // Two forms of the reset: cfg_rst_n acts at one cfg_clk edge and resets every register, since
+  // the core domain reads the limits, the enables and the clear requests; cfg_output_rst_n drops
+  // at the assertion and only takes the ready and valid outputs low at once.
+
   // accept one write and one read at a time
   assign write_accept = cfg_rst_n && write_ready && axi_awvalid && axi_wvalid;
   assign read_accept = cfg_rst_n && read_ready && axi_arvalid;
@@ -130,13 +135,13 @@ module rxl_cfg_regs (
     end
   end
 
-  assign axi_awready = write_ready && cfg_rst_n;
-  assign axi_wready = write_ready && cfg_rst_n;
-  assign axi_arready = read_ready && cfg_rst_n;
+  assign axi_awready = write_ready && cfg_output_rst_n;
+  assign axi_wready = write_ready && cfg_output_rst_n;
+  assign axi_arready = read_ready && cfg_output_rst_n;
 
   // Drop the valid outputs as soon as the reset is asserted, because no response may be given during reset.
-  assign axi_bvalid = write_response_valid && cfg_rst_n;
-  assign axi_rvalid = read_response_valid && cfg_rst_n;
+  assign axi_bvalid = write_response_valid && cfg_output_rst_n;
+  assign axi_rvalid = read_response_valid && cfg_output_rst_n;
 
   // write response
   always_ff @(posedge cfg_clk) begin

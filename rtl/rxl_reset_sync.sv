@@ -4,13 +4,17 @@ module rxl_reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic rst_n_async,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_sync
 );
 
   logic first_stage;
   logic second_stage;
+  logic first_sample;
+  logic second_sample;
 
   // assert at once, release after two edges
+  // Only outputs that must drop at once use this form.
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       first_stage <= 1'b0;
@@ -21,7 +25,16 @@ module rxl_reset_sync (
     end
   end
 
+  // assert and release after two edges
+  // Registers that another running domain reads take their reset values all at one edge, the
+  // third at which the port is sampled low.
+  always_ff @(posedge clk) begin
+    first_sample <= rst_n_async;
+    second_sample <= first_sample;
+  end
+
   // Pass the port straight through in scan test, so that the tester controls the reset of every flop.
   assign rst_n = test_mode ? rst_n_async : second_stage;
+  assign rst_n_sync = test_mode ? rst_n_async : second_sample;
 
 endmodule
