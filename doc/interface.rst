@@ -87,7 +87,7 @@ PHY halves (south edge)
      - The beat belongs to the FEC-corrected copy of a flit.
    * - ``phy_uncorrectable``
      - 1
-     - The beat reports that FEC could not correct flit ``phy_seq``. Data, type, half and CRC are then ignored.
+     - The beat reports that FEC could not correct flit ``phy_seq``. Data, type, half, fec and CRC are then ignored.
    * - ``phy_crc``
      - 32
      - CRC of the half.
@@ -176,7 +176,7 @@ A half is *accepted* when it is at the expected position, its CRC passes, and th
      - corrected half, CRC fails, or uncorrectable
      - Request replay again.
 
-The timeout in ``WAIT_FEC`` covers a CRC failure that the FEC did not see, after which no corrected copy comes. It counts ``core_clk`` cycles without a beat and is restarted by every beat.
+The timeout in ``WAIT_FEC`` covers a CRC failure that the FEC did not see, after which no corrected copy comes. It counts ``core_clk`` cycles without a beat. The replay is requested when no beat is captured in the 64 edges after the last one. A beat at the 64th edge restarts the count.
 
 A replay request is a one-cycle pulse on ``tx_replay`` with ``tx_replay_seq`` = ``E``. The transmitter must then resend every flit from ``E`` on, both halves. A half that it resends and that was accepted before is discarded as a duplicate. When a corrected copy and a replayed copy of one half both arrive, the first that passes is accepted and the other is a duplicate.
 
@@ -216,7 +216,7 @@ A slot is 128 bits. Its first byte is the slot header.
 
 The slots of one message are on one channel, in increasing slot position. A message may continue from half 0 into half 1 of the same flit, and must end within half 1. A half carries the slots of at most 8 messages, and any mix of channels.
 
-The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel.
+The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel. If that half 1 is a credit overrun, the held slots are presented with the channel's next accepted half.
 
 Channels (north edge)
 ---------------------
@@ -286,17 +286,17 @@ Once ``ch_c_valid`` is high it stays high, with data and sideband unchanged, unt
      - reserved
      - 0.
 
-Each channel presents the slots of accepted halves in the order in which the halves were accepted, and within a half in increasing slot position. Beats of a half that was not accepted never appear. A channel whose enable bit is 0 presents no new beat, keeps its slots and goes on in order when it is enabled again. A beat that is already presented stays presented when its channel is disabled.
+Each channel presents the slots of accepted halves in the order in which the halves were accepted, and within a half in increasing slot position. Beats of a half that was not accepted never appear. A channel whose enable bit is 0 presents no new beat, keeps its slots and goes on in order when it is enabled again. A write that clears an enable bit stops its channel from the accepting edge on. A beat loaded at that edge is still presented. A beat that is already presented stays presented when its channel is disabled.
 
 Latency
 ~~~~~~~
 
-A channel is *idle* when every slot of that channel that has been presented to the block earlier has moved, and its ready has been high since. For a half captured at edge ``n`` (``phy_valid`` sampled high at edge ``n``) and accepted, the first beat of each idle channel is presented on that channel after edge ``n + L``, with ``L`` <= 9, and ``L`` = 7 when the block was empty. For a held message, ``n`` is the capture edge of the half 1 that completes it. The bound holds at the full input rate, whatever the other channels do.
+A channel is *idle* when every slot of that channel that has been presented to the block earlier has moved, and its ready has been high since. For a half captured at edge ``n`` (``phy_valid`` sampled high at edge ``n``) and accepted, the first beat of each idle channel is presented on that channel after edge ``n + L``, with ``L`` <= 9, and ``L`` = 7 when the block was empty and no other half is captured before that beat is presented. For a held message, ``n`` is the capture edge of the half 1 that completes it. The bound holds at the full input rate, whatever the other channels do.
 
 Throughput
 ~~~~~~~~~~
 
-The block takes a half every other cycle without end, whatever it carries. Each channel can deliver one beat every cycle, and reads one bank per cycle. At the full input rate every bank is written once per half, so four banks are free for reads in each cycle, and a load of eight valid slots per half needs every channel to read in every cycle. The block sustains that load when each channel's slots are split evenly between the two halves of the bank array that are written in turn, as in the layout req, wrh, req, wrh, wrd, io, wrd, io and in a layout where every channel's slots share one bank parity. With arbitrary slot positions the free banks of a cycle do not always hold a slot for every channel, so the delivered rate then depends on the skid depth, which lets a channel read ahead of its output. At ``SKID_DEPTH`` = 4 the block keeps up with four valid slots per half at arbitrary positions (at most two per channel) and delivers 41 to 44 GB/s above that. When the channels fall behind, credits return more slowly and the transmitter sends idle halves. No half is ever lost for this reason.
+The block takes a half every other cycle without end, whatever it carries. Each channel can deliver one beat every cycle when ``SKID_DEPTH`` is 3 or more, and reads one bank per cycle. At ``SKID_DEPTH`` = 2 a channel reads at most two beats in three cycles, and the even split below runs at 38.9 GB/s. At the full input rate every bank is written once per half, so four banks are free for reads in each cycle, and a load of eight valid slots per half needs every channel to read in every cycle. The block sustains that load when each channel's slots are split evenly between the two halves of the bank array that are written in turn, as in the layout req, wrh, req, wrh, wrd, io, wrd, io and in a layout where every channel's slots share one bank parity. With arbitrary slot positions the free banks of a cycle do not always hold a slot for every channel, so the delivered rate then depends on the skid depth, which lets a channel read ahead of its output. At ``SKID_DEPTH`` = 4 the block keeps up with four valid slots per half at arbitrary positions when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and the block delivers 41 to 44 GB/s above four slots per half. When the channels fall behind, credits return more slowly and the transmitter sends idle halves. No half is ever lost for this reason.
 
 Credits and transmit side (east edge)
 -------------------------------------
@@ -339,7 +339,7 @@ There are two kinds of credit. A channel credit is one entry of that channel's q
 * The transmitter spends one pool credit for each payload half that it sends for the first time with at least one valid slot, and one credit of channel ``c`` when that half has a slot of channel ``c``. An idle half, or a payload half without a valid slot, spends nothing.
 * A replayed or FEC-corrected copy of a half spends no credit. The credit spent by the first copy covers whichever copy is accepted.
 * Before it sends half 0 of a flit that starts a message continuing into half 1, the transmitter must hold the credits for both halves: two of that channel and two of the pool, besides those for the other channels in half 0.
-* A channel credit is returned (granted again) after the beat with ``last`` = 1 of that channel's slots in the half has moved. A pool credit is returned when the row of an accepted half has been read out by every channel with slots in it. A discarded half returns nothing.
+* A channel credit is returned (granted again) after the beat with ``last`` = 1 of that channel's slots in the half has moved. A pool credit is returned when every channel with slots in the row of an accepted half has read its last slot from it. A discarded half returns nothing.
 * The block grants a credit of channel ``c`` in a cycle when the credits it has granted and that are not yet spent, plus the queue entries of ``c`` in use, are fewer than the limit of ``c``. An entry or row is in use from the edge at which its half is accepted, so a spent credit moves from one count to the other in a single step. The pool works the same with rows. At most one credit of each kind is granted per cycle.
 * A lower limit takes no credit back. The block grants no more until its count is below the new limit. A higher limit lets it grant more from the next cycle on.
 
@@ -350,7 +350,7 @@ AXI4-Lite register port (east edge)
 
 A 32-bit AXI4-Lite slave on ``cfg_clk`` with 12-bit byte addresses. The ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The prot inputs are ignored.
 
-The slave takes one write and one read at a time, and its ready outputs are registered. At an edge where ``axi_awvalid`` and ``axi_wvalid`` are both high, no write response is waiting and the ready outputs are low, the slave raises ``axi_awready`` and ``axi_wready`` together for one cycle. The write is accepted at the next edge, where both valid inputs are still high as AXI4-Lite requires, and the response is presented from the edge after it. A write therefore takes at least two edges from its valid inputs to its acceptance. Reads work the same with ``axi_arvalid``, ``axi_arready`` and the read response. Address bits 1:0 are ignored. A write takes effect at its accepting edge, only in the bytes whose ``axi_wstrb`` bit is set. A read returns the value before its accepting edge, so a read and a write accepted at the same edge return the old value. An address that is not in the map returns ``SLVERR`` (2'b10) and reads 0. Every other response is ``OKAY``.
+The slave takes one write and one read at a time, and its ready outputs are registered. At an edge where ``axi_awvalid`` and ``axi_wvalid`` are both high, no write response is waiting and the ready outputs are low, the slave raises ``axi_awready`` and ``axi_wready`` together for one cycle. The write is accepted at the next edge, where both valid inputs are still high as AXI4-Lite requires, and the response is presented from the accepting edge on (``axi_bvalid`` or ``axi_rvalid`` is high in the cycle after it). A write therefore takes at least two edges from its valid inputs to its acceptance. A response still counts as waiting at the edge at which its ready input takes it, and the slave samples its valid inputs from the end of a reset on. Reads work the same with ``axi_arvalid``, ``axi_arready`` and the read response. Address bits 1:0 are ignored. A write takes effect at its accepting edge, only in the bytes whose ``axi_wstrb`` bit is set. A read returns the value before its accepting edge, so a read and a write accepted at the same edge return the old value. An address that is not in the map returns ``SLVERR`` (2'b10) and reads 0. Every other response is ``OKAY``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -402,38 +402,38 @@ The slave takes one write and one read at a time, and its ready outputs are regi
      - [7:0] pool credit limit.
    * - 0x040
      - ``CRC_ERRORS``
-     - RC
+     - WC
      - 0
      - [15:0] halves whose CRC failed.
    * - 0x044
      - ``UNCORRECTABLE``
-     - RC
+     - WC
      - 0
      - [15:0] uncorrectable beats.
    * - 0x048
      - ``REPLAYS``
-     - RC
+     - WC
      - 0
      - [15:0] replay requests.
    * - 0x04C
      - ``DISCARDS``
-     - RC
+     - WC
      - 0
      - [15:0] halves with a passing CRC that were not accepted, sequence errors excluded.
    * - 0x050
      - ``SEQ_ERRORS``
-     - RC
+     - WC
      - 0
      - [15:0] halves ahead of the expected position in ``RUN``.
    * - 0x054
      - ``CREDIT_ERRORS``
-     - RC
+     - WC
      - 0
      - [15:0] credit overruns.
 
 Unused bits read 0. A limit is the largest number of credits of its kind that the transmitter may hold together with the entries or rows in use. The legal range is 2 to 64 for a channel and 2 to 252 for the pool. A write of a field value outside the range stores the nearest legal value (a channel limit field of 0 stores 2, of 100 stores 64), so no traffic that the credits allow can overflow a queue or the buffer. Four rows are kept out of the pool for halves between their row allocation and their verdict.
 
-The counters are 16 bits wide, count in the ``core_clk`` domain, and wrap. A write of any value to a counter (RC) with ``axi_wstrb[0]`` or ``axi_wstrb[1]`` set clears it. Writes to ``ID`` and ``STATUS`` are ignored and answered ``OKAY``. The clear reaches the counter at the first ``core_clk`` edge that follows the accepting ``cfg_clk`` edge. An event at that same ``core_clk`` edge is lost, and an event at any later edge is counted. At most one event of each kind is counted per ``core_clk`` edge, and every event is counted, whatever the phase of ``cfg_clk``.
+The counters are 16 bits wide, count in the ``core_clk`` domain, and wrap. A write of any value to a counter (WC) with ``axi_wstrb[0]`` or ``axi_wstrb[1]`` set clears it. A read leaves the counter unchanged. Writes to ``ID`` and ``STATUS`` are ignored and answered ``OKAY``. The clear reaches the counter at the first ``core_clk`` edge that follows the accepting ``cfg_clk`` edge. An event at that same ``core_clk`` edge is lost, and an event at any later edge is counted. A half captured at edge ``n`` counts its events at edge ``n + 3``, and a replay request is counted at the edge after its ``tx_replay`` pulse is loaded. At most one event of each kind is counted per ``core_clk`` edge, and every event is counted, whatever the phase of ``cfg_clk``.
 
 Pass-through (west to east)
 ---------------------------

@@ -130,7 +130,7 @@ Credits
 
 A channel credit is a queue entry. Each queue has 64 entries, so a channel limit of 64 cannot overflow it. A pool credit is a 128-byte row. Of the 256 rows, four are held back for halves between their allocation at edge 1 and their verdict at edge 2. At the full input rate at most two halves are in that window (one captured every other cycle, freed at edge 3 if discarded), so four rows leave a margin of two. The pool limit is therefore 252 at most. A limit of at least 2 lets a straddling message hold the credits of both halves.
 
-A pool credit returns when the row of an accepted half is freed, which is when every channel with slots in the row has delivered its last beat from it. The row manager keeps a 4-bit mask of outstanding channels per row, set at the queue entry write and cleared by each channel's last beat. A discarded half's row is freed without a credit.
+A pool credit returns when the row of an accepted half is freed, which is when every channel with slots in the row has read its last slot from it. The row manager keeps a 4-bit mask of outstanding channels per row, set at the queue entry write and cleared by each channel's last read. A discarded half's row is freed without a credit.
 
 Memories
 --------
@@ -259,14 +259,14 @@ Signals route on M2 to M7. The power grid has M1 rails, M2 stapling, M5 and M6 s
 Clock tree and scheduled arrivals
 ---------------------------------
 
-Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``. It is counted from the input of the first cell behind the clock port, because the driving cell of the constraints stands outside the block. Skew among unscheduled sinks is at most 80 ps. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from the global-route slacks of the last routed build, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The banks are planned 60 to 100 ps early, because their reads into the channel slot registers missed while their write inputs kept over 180 ps. An early bank clock also eases hold at the bank inputs, since the registers that write a bank are clocked after it. The SRAM clock pins are taken off the tree builder's macro tree and hung on the leaf of the register tree nearest their planned arrival. A macro planned 30 ps or more early gets a branch of its own instead: a buffer beside the driver of the inner tree net whose arrival fits the plan, so that only that buffer loads the net. The ``noc_clk`` tree is delayed at its root to within 40 ps of the mean ``core_clk`` arrival, and at most 260 ps, because in scan shift one tester clock drives all three trees and every port is timed against their common mean.
+Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``. It is counted from the input of the first cell behind the clock port, because the driving cell of the constraints stands outside the block. Skew among unscheduled sinks is at most 80 ps. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from the global-route slacks of the last routed build, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The banks are planned 60 to 100 ps early, because their reads into the channel slot registers missed while their write inputs kept over 180 ps. An early bank clock also eases hold at the bank inputs, since the registers that write a bank are clocked after it. The SRAM clock pins are taken off the tree builder's macro tree and hung on the leaf of the register tree nearest their planned arrival. A macro planned 30 ps or more early gets a branch of its own instead: a buffer beside the driver of the inner tree net whose arrival fits the plan, so that only that buffer loads the net. The ``noc_clk`` and ``cfg_clk`` trees are delayed at their roots, one buffer at a time, towards 10 ps before the mean ``core_clk`` arrival until they are within 15 ps of it, ``noc_clk`` to at most 300 ps, because in scan shift one tester clock drives all three trees and every port is timed against their common mean.
 
 Hold buffers stay under 10% of standard-cell area and SLVT cells under 28% of cells. The HB delay cells are allowed for hold repair, since one of them does the work of two or three buffers on the 1,672 macro inputs.
 
 Sizing
 ------
 
-``SKID_DEPTH`` in ``rxl_egress_channel`` sets the skid buffer depth, 4 planned and 2 to 6 accepted. It is set after the first synthesis and placement so that the placed cell count comes nearest to 50,000. The workload run records it, because egress throughput under bank conflicts rises with it.
+``SKID_DEPTH`` in ``rxl_egress_channel`` sets the skid buffer depth, 4 planned and 2 to 6 accepted. At 2 a channel reads at most two beats in three cycles, because two reads are outstanding at one beat per cycle, so the even split of eight slots per half runs at 38.9 GB/s instead of 68. It is set after the first synthesis and placement so that the placed cell count comes nearest to 50,000. The workload run records it, because egress throughput under bank conflicts rises with it.
 
 Verification
 ------------

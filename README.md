@@ -71,7 +71,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
 Known weaknesses:
-- With arbitrary slot positions the block keeps up with four valid slots per half; above that the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
+- With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Five mutants of the current draw survive (mutants2, and unchanged on clean-4), so the mutants check fails and stands in the pending list. Two make one row of the data buffer never free (rows 171 and 174), and one ('~seen' stuck at 1) changes which free row is picked. The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large; those two are of the kinds it sets aside when it can.
 - One control mutant survives as well (signoff-5 to signoff-12: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
 - Hold repair at global route keeps a 15 ps margin and puts delay cells at input ports where the hold path is short, some of which drive a long wire. The ECO stage now swaps the driver of any pin within 10 ps of the slew limit one flavour faster (slew-eco-1); on clean-4 it swapped three, and the worst signal slew at SS is 305.8 ps against 320.
