@@ -7,13 +7,13 @@ puts "clock_latency: read $flow_dir/$design_input"
 clock_sinks::load_constraints
 clock_sinks::load_parasitics $flow_dir $design_input
 
-# Latest arrival at any register or macro clock pin, at each corner
+# Latest late arrival at any register or macro clock pin, at each corner
 # The delay counts from the input of the first cell behind the clock port, since the driving
-# cell of the constraints stands outside the block.
+# cell of the constraints stands outside the block. Both arrivals carry the late derates.
 set sinks [clock_sinks::sink_pins]
 set limits {core_clk 350.0 noc_clk 350.0}
 foreach corner {slow fast} {
-  set found [clock_sinks::arrivals $sinks $corner]
+  set found [clock_sinks::arrivals $sinks $corner max]
   foreach clock {core_clk cfg_clk noc_clk} {
     if {![dict exists $found $clock]} {
       clock_sinks::judge "$clock insertion delay at $corner (ps)" "" 0
@@ -21,7 +21,7 @@ foreach corner {slow fast} {
     }
     set firsts {}
     foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-      set time [lindex [clock_sinks::arrival [clock_sinks::sta_pin $iterm] $corner] 1]
+      set time [lindex [clock_sinks::arrival [clock_sinks::sta_pin $iterm] $corner max] 1]
       if {$time ne ""} { lappend firsts $time }
     }
     set port [expr {[llength $firsts] ? [tcl::mathfunc::min {*}$firsts] : ""}]

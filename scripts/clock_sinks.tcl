@@ -66,13 +66,14 @@ namespace eval clock_sinks {
     return [lsort -unique [concat $pins [macro_clock_pins]]]
   }
 
-  # {clock arrival_ps} at a pin for one scene, midway between the early and late rising arrival
-  proc arrival {pin scene} {
+  # {clock arrival_ps} at a pin for one scene: the early (min) or late (max) rising arrival, with
+  # the derates, or midway between the two (mid)
+  proc arrival {pin scene {side mid}} {
     set vertex [lindex [$pin vertices] 0]
     set values {}
     set clock ""
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
+    foreach path_side [expr {$side eq "mid" ? {min max} : [list $side]}] {
+      set paths [$vertex path_iterator rise $path_side]
       while {[$paths has_next]} {
         set path [$paths next]
         if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> tag_scene tag_clock]} continue
@@ -83,15 +84,19 @@ namespace eval clock_sinks {
       $paths finish
     }
     if {![llength $values]} { return {} }
-    return [list $clock [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]]
+    switch $side {
+      min { return [list $clock [tcl::mathfunc::min {*}$values]] }
+      max { return [list $clock [tcl::mathfunc::max {*}$values]] }
+      default { return [list $clock [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]] }
+    }
   }
 
   # {clock {pin arrival ...}} for a list of pins in one scene; pins without a propagated clock are left out
-  proc arrivals {pins scene} {
+  proc arrivals {pins scene {side mid}} {
     worst_slack -max
     set found {}
     foreach pin $pins {
-      set result [arrival $pin $scene]
+      set result [arrival $pin $scene $side]
       if {![llength $result]} continue
       dict set found [lindex $result 0] $pin [lindex $result 1]
     }

@@ -16,13 +16,93 @@ foreach row [clock_sinks::read_offsets $offset_file] {
 set free [lmap pin [clock_sinks::sink_pins] { if {[dict exists $scheduled [get_full_name $pin]]} continue; set pin }]
 set ports [lmap pin [clock_sinks::port_register_pins] { if {[dict exists $scheduled [get_full_name $pin]]} continue; set pin }]
 
+namespace eval clock_skew {
+  # Pins of the early (min) or late (max) clock path to a pin, from the clock port on
+  proc clock_path {pin scene side} {
+    set vertex [lindex [$pin vertices] 0]
+    set names {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> tag_scene]} continue
+      if {$tag_scene ne $scene} continue
+      set names [$path pins]
+      break
+    }
+    $paths finish
+    if {![llength $names]} { error "no $side clock path to [get_full_name $pin] at $scene" }
+    return $names
+  }
+
+  # Skew with the derates: the largest late arrival at one sink less the early arrival at another,
+  # with the pessimism of their common clock path taken out. The pairs are drawn from the latest
+  # and earliest sinks, since the common path's credit is at most the derates' share of it.
+  proc derated_skew {pins scene {count 40}} {
+    set early {}
+    set late {}
+    foreach pin $pins {
+      set low [clock_sinks::arrival $pin $scene min]
+      set high [clock_sinks::arrival $pin $scene max]
+      if {![llength $low] || ![llength $high]} continue
+      lappend early [list $pin [lindex $low 1]]
+      lappend late [list $pin [lindex $high 1]]
+    }
+    if {![llength $early]} { return {} }
+    set early [lrange [lsort -real -index 1 $early] 0 [expr {$count - 1}]]
+    set late [lrange [lsort -real -decreasing -index 1 $late] 0 [expr {$count - 1}]]
+    set worst ""
+    set paths {}
+    foreach entry [concat $early $late] {
+      set pin [lindex $entry 0]
+      set name [get_full_name $pin]
+      if {![dict exists $paths $name/min]} {
+        dict set paths $name/min [clock_path $pin $scene min]
+        dict set paths $name/max [clock_path $pin $scene max]
+      }
+    }
+    foreach high $late {
+      lassign $high late_pin late_time
+      set late_path [dict get $paths [get_full_name $late_pin]/max]
+      foreach low $early {
+        lassign $low early_pin early_time
+        if {$early_pin eq $late_pin} continue
+        set early_path [dict get $paths [get_full_name $early_pin]/min]
+
+        # credit the common path
+        set common ""
+        foreach a $late_path b $early_path {
+          if {$a eq "" || $b eq "" || [get_full_name $a] ne [get_full_name $b]} break
+          set common $a
+        }
+        set credit 0.0
+        if {$common ne ""} {
+          set credit [expr {[lindex [clock_sinks::arrival $common $scene max] 1] - [lindex [clock_sinks::arrival $common $scene min] 1]}]
+        }
+        set skew [expr {$late_time - $early_time - $credit}]
+        if {$worst eq "" || $skew > [lindex $worst 0]} {
+          set worst [list $skew [get_full_name $late_pin] [get_full_name $early_pin] [expr {$common eq "" ? "" : [get_full_name $common]}] $credit]
+        }
+      }
+    }
+    return $worst
+  }
+
+}
+
 foreach corner {slow fast} {
-  # Skew among unscheduled sinks
+  # Skew among unscheduled sinks, with the derates
   dict for {clock pins} [clock_sinks::arrivals $free $corner] {
     set times [dict values $pins]
-    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    puts [format "clock_skew: %s at %s, %d unscheduled sinks" $clock $corner [llength $times]]
-    clock_sinks::judge "$clock skew at $corner (ps)" $skew 80.0
+    puts [format "clock_skew: %s at %s, %d unscheduled sinks, spread of mean arrivals %.1f ps" $clock $corner [llength $times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    set worst [clock_skew::derated_skew [dict keys $pins] $corner]
+    if {[llength $worst]} {
+      lassign $worst skew late early common credit
+      puts [format "clock_skew: %s at %s, late %s, early %s, common path to %s credited %.1f ps" $clock $corner $late $early $common $credit]
+    } else {
+      set skew ""
+    }
+    clock_sinks::judge "$clock skew with derates at $corner (ps)" $skew 80.0
   }
 
   # Port registers around their mean (design review DR-9)

@@ -5,7 +5,7 @@ source flow/common.tcl
 source scripts/clock_sinks.tcl
 puts "hold_buffers: read $flow_dir/$design_input"
 
-# Hold repair names its buffers holdN; fill, taps and macros do not count
+# Hold repair names its buffers holdN and the routing stage's hold mend hold_mend_N; fill, taps and macros do not count
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+$|_mend_)} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
