@@ -59,11 +59,10 @@ set_output_delay {*}$core_outside -max 470 [get_ports tx_*]
 set_output_delay {*}$core_outside -min 0 [get_ports tx_*]
 
 # Core reset
-# The port is asynchronous. Its assertion must reach the synchronizer within one
-# cycle, so that tx_link_ready falls within two core_clk edges.
+# The port is asynchronous and only the synchronizer samples it, so each edge of the port
+# must reach its first stage within one cycle and has no hold relation to any clock.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 941.176 -from [get_ports core_rst_n]
-# The synchronizer takes the release, so the port has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # cfg_clk ports
@@ -79,10 +78,11 @@ set_output_delay {*}$cfg_outside -max 753 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # Register reset
-# The assertion must reach the synchronizer within one cfg_clk cycle.
+# The port is asynchronous. The two synchronizers take it within one cfg_clk cycle, one to
+# reset the registers at an edge and one to drop the AXI4-Lite ready and valid outputs at
+# once, so it has no hold relation to any clock.
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 1882.353 -from [get_ports cfg_rst_n]
-# The synchronizer takes the release, so the port has no hold relation to any clock.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # noc_clk ports

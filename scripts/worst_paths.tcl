@@ -27,3 +27,25 @@ foreach corner {slow fast} {
       -fields {slew cap fanout} -digits 1
   }
 }
+
+# Worst setup and hold at the macro inputs, with the macros' own derates
+set macro_inputs {}
+set macro_clocks [lmap pin [clock_sinks::macro_clock_pins] { get_full_name $pin }]
+foreach clock_pin [clock_sinks::macro_clock_pins] {
+  foreach pin [get_pins -of_objects [$clock_pin instance] -filter "direction == input"] {
+    if {[get_full_name $pin] ni $macro_clocks} { lappend macro_inputs $pin }
+  }
+}
+puts "worst_paths: [llength $macro_inputs] macro inputs"
+foreach corner {slow fast} {
+  foreach {side label} {max setup min hold} {
+    set paths [find_timing_paths -to $macro_inputs -corner $corner -path_delay $side]
+    if {![llength $paths]} {
+      puts "worst_paths: $mode $corner $label at macro inputs: no paths"
+      continue
+    }
+    set worst [lindex $paths 0]
+    puts [format "worst_paths: %s %s %s at macro inputs worst slack %.1f ps at %s" $mode $corner $label \
+      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+  }
+}
