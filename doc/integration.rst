@@ -93,7 +93,7 @@ Resets
      - 4 ``cfg_clk`` cycles
      - 1882.353 ps, met with 1415.4 ps of slack at SS
 
-Both resets are asynchronous and active low. Assert them at any time, with the clock running, and hold each low for at least its minimum length, because the release is synchronized by two flip-flops in its own domain and the pipeline behind them must clear. The pass-through has no reset. With ``test_mode`` high the synchronizers pass the reset pins straight through, so the tester then controls reset directly.
+Both resets are asynchronous and active low. Assert them at any time, with the clock running, and hold each low for at least its minimum length, because the assertion and the release are synchronized by two flip-flops in its own domain and the pipeline behind them must clear. Each domain takes its reset values at the third edge of its clock at which the pin is sampled low (interface specification, Clocks and resets). Only the AXI4-Lite ready and valid outputs drop at the assertion itself. The pass-through has no reset. With ``test_mode`` high the synchronizers pass the reset pins straight through, so the tester then controls reset directly.
 
 Port budgets
 ------------
@@ -230,7 +230,7 @@ Scan
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the west edge. Each chain stays within one clock domain, so no lockup latch is needed. The ASAP7 scan flop has only an inverted output, so a chain inverts its pattern when its length is odd.
 
-To shift, hold ``test_mode`` and ``scan_en`` high, keep ``core_rst_n`` and ``cfg_rst_n`` high, and pulse ``scan_clk`` on all three clock pins. A bit presented on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising edges as the chain has flops. The clock gates take ``scan_en`` on their test enable, so every flop shifts. The two flops of each reset synchronizer are on no chain. The shift simulation of clean-2's netlist passes on every chain with 200 bits. In functional mode you must tie ``scan_en`` and ``test_mode`` low.
+To shift, hold ``test_mode`` and ``scan_en`` high, keep ``core_rst_n`` and ``cfg_rst_n`` high, and pulse ``scan_clk`` on all three clock pins. A bit presented on ``scan_in[i]`` appears on ``scan_out[i]`` after as many rising edges as the chain has flops. The clock gates take ``scan_en`` on their test enable, so every flop shifts. The two flops of ``cfg_clk``'s clearing synchronizer are on no chain. The two sampling flops of each reset are on chains, and no chain ends on the first of them. The shift simulation of clean-2's netlist passes on every chain with 200 bits. In functional mode you must tie ``scan_en`` and ``test_mode`` low.
 
 Pass-through
 ------------

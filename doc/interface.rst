@@ -56,7 +56,7 @@ No port accepts a transfer while the logic behind it is in reset: ``phy_valid`` 
 Link restart
 ------------
 
-``tx_link_ready`` is the restart handshake between the receiver and the link. It is low from the assertion of ``core_rst_n`` until the end of the reset, and goes high one edge after the end of the reset. While it is low the transmit side must discard every credit that it holds, and the PHY must present no half. When it rises the credit counts of the transmitter are zero, the first flit has sequence number 0, and the receiver starts to grant credits. A half presented in the first cycle in which ``tx_link_ready`` is high is accepted like any other.
+``tx_link_ready`` is the restart handshake between the receiver and the link. It falls at the third ``core_clk`` edge at which ``core_rst_n`` is sampled low, stays low until the end of the reset, and goes high one edge after the end of the reset. While it is low the transmit side must discard every credit that it holds, and the PHY must present no half. When it rises the credit counts of the transmitter are zero, the first flit has sequence number 0, and the receiver starts to grant credits. A half presented in the first cycle in which ``tx_link_ready`` is high is accepted like any other.
 
 PHY halves (south edge)
 -----------------------

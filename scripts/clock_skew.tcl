@@ -27,6 +27,7 @@ namespace eval clock_skew {
       if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> tag_scene]} continue
       if {$tag_scene ne $scene} continue
       set names [$path pins]
+      if {[get_full_name [lindex $names 0]] eq [get_full_name $pin]} { set names [lreverse $names] }
       break
     }
     $paths finish

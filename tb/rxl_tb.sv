@@ -303,15 +303,19 @@ module rxl_tb;
 
   // reset tracking
 
-  longint core_assert_edge = 0;
+  int core_low_count = 0;
   int core_high_count = 0;
+  longint core_reset_edge = -100;
   longint core_end_edge = -100;
   bit core_checks_on = 1'b0;
-  bit core_in_reset = 1'b1;
-  longint cfg_assert_edge = 0;
+  bit core_in_reset = 1'b0;
+  int cfg_low_count = 0;
   int cfg_high_count = 0;
+  longint cfg_reset_edge = -100;
+  longint cfg_reset_core_edge = -100;
   bit cfg_checks_on = 1'b0;
   bit cfg_in_reset = 1'b1;
+  bit cfg_held = 1'b0;
   longint noc_report_edge = 3;
 
   // register shadow
@@ -320,7 +324,7 @@ module rxl_tb;
   int shadow_limit_old[5] = '{64, 64, 64, 64, 252};
   longint limit_from[5] = '{0, 0, 0, 0, 0};
   longint limit_until[5] = '{0, 0, 0, 0, 0};
-  longint enable_change_edge = -1;
+  longint enable_change_edge[4] = '{-1, -1, -1, -1};
   bit [3:0] shadow_enable = 4'hF;
   bit [3:0] shadow_enable_old = 4'hF;
   longint enable_from = 0;
@@ -354,20 +358,22 @@ module rxl_tb;
   endfunction
 
   function automatic void set_enable(bit [3:0] value, longint from, longint settle);
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       shadow_enable_old[c] = enable_allows(c);
-    if (value != shadow_enable)
-      enable_change_edge = core_edge;
+      if (value[c] != shadow_enable[c])
+        enable_change_edge[c] = core_edge;
+    end
     shadow_enable = value;
     enable_from = from;
     enable_until = settle;
   endfunction
 
+  // take the reset values as a write accepted at this cfg_clk edge would
   function automatic void shadow_cfg_reset();
     for (int i = 0; i < 4; i++)
-      set_limit(i, CHANNEL_LIMIT_MAX, core_edge + 1, core_edge + 9);
-    set_limit(4, POOL_LIMIT_MAX, core_edge + 1, core_edge + 9);
-    set_enable(4'hF, core_edge + 1, core_edge + 9);
+      set_limit(i, CHANNEL_LIMIT_MAX, core_edge + 2, core_edge + 2);
+    set_limit(4, POOL_LIMIT_MAX, core_edge + 2, core_edge + 2);
+    set_enable(4'hF, core_edge + 2, core_edge + 2);
   endfunction
 
   // reference model and scoreboard state
@@ -414,6 +420,12 @@ module rxl_tb;
   int latency_worst = -1;
   int latency_checks = 0;
   int latency_by_channel[4] = '{0, 0, 0, 0};
+  int latency_last[4] = '{-1, -1, -1, -1};
+  longint latency_last_start[4] = '{-1, -1, -1, -1};
+  longint watch_from = -1;
+  longint first_beat[4] = '{-1, -1, -1, -1};
+  longint first_grant[5] = '{-1, -1, -1, -1, -1};
+  longint last_grant[5] = '{-1, -1, -1, -1, -1};
 
   // workload phases
   bit window_open = 1'b0;
@@ -1079,15 +1091,21 @@ module rxl_tb;
     link_seen_low = 1'b1;
   endfunction
 
+  // The register falls at the reset edge, so it reads low from the next edge until the edge after the end.
   function automatic void check_link_ready();
-    if (core_in_reset) begin
-      if (core_edge >= core_assert_edge + 3 && tx_link_ready !== 1'b0)
-        fail("tx_link_ready is not low two edges after core_rst_n was asserted");
-    end else if (core_edge <= core_end_edge + 1) begin
-      if (tx_link_ready !== 1'b0)
-        fail($sformatf("tx_link_ready is high before the edge after the end of the core reset (end at %0d)", core_end_edge));
-    end else if (tx_link_ready !== 1'b1) begin
-      fail($sformatf("tx_link_ready is not high from one edge after the end of the core reset (end at %0d)", core_end_edge));
+    bit low;
+    low = core_edge > core_reset_edge && (core_in_reset || core_edge <= core_end_edge + 1);
+    if (low && tx_link_ready !== 1'b0) begin
+      if (core_edge == core_reset_edge + 1)
+        fail($sformatf("tx_link_ready did not fall at edge %0d, the third edge at which core_rst_n was sampled low", core_reset_edge));
+      else
+        fail($sformatf("tx_link_ready is high before the edge after the end of the core reset (reset at %0d, end at %0d)",
+                       core_reset_edge, core_end_edge));
+    end else if (!low && tx_link_ready !== 1'b1) begin
+      if (core_low_count != 0)
+        fail($sformatf("tx_link_ready fell before the third edge at which core_rst_n was sampled low (%0d low so far)", core_low_count));
+      else
+        fail($sformatf("tx_link_ready is not high from one edge after the end of the core reset (end at %0d)", core_end_edge));
     end
   endfunction
 
@@ -1102,6 +1120,9 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (tx_credit[c]) begin
         grants[c]++;
+        last_grant[c] = core_edge;
+        if (watch_from >= 0 && core_edge >= watch_from && first_grant[c] < 0)
+          first_grant[c] = core_edge;
         if (grants[c] == shadow_limit[c] && channel_full_edge[c] < 0)
           channel_full_edge[c] = core_edge;
         model.grant(c);
@@ -1114,6 +1135,9 @@ module rxl_tb;
     if (tx_pool_credit) begin
       longint freeable;
       pool_grants++;
+      last_grant[4] = core_edge;
+      if (watch_from >= 0 && core_edge >= watch_from && first_grant[4] < 0)
+        first_grant[4] = core_edge;
       if (pool_grants == shadow_limit[4] && channel_full_edge[4] < 0)
         channel_full_edge[4] = core_edge;
       model.grant_pool();
@@ -1179,8 +1203,11 @@ module rxl_tb;
     if (waiting_move[c]) begin
       if (channel_data[c] !== previous_data[c] || channel_side[c] !== previous_side[c])
         fail($sformatf("channel %0d beat changed while it waited for ready", c));
-    end else if (!enable_allows(c)) begin
-      fail($sformatf("channel %0d presented a new beat while disabled", c));
+    end else begin
+      if (!enable_allows(c))
+        fail($sformatf("channel %0d presented a new beat while disabled", c));
+      if (watch_from >= 0 && core_edge >= watch_from && first_beat[c] < 0)
+        first_beat[c] = core_edge;
     end
     previous_data[c] = channel_data[c];
     previous_side[c] = channel_side[c];
@@ -1198,11 +1225,13 @@ module rxl_tb;
         fail($sformatf("channel %0d presented a held beat before half 1 of its flit was accepted", c));
       else if (core_edge < head.release_edge + 2)
         fail($sformatf("channel %0d presented a beat before its half could be checked", c));
-      if (head.latency_start >= 0 && enable_change_edge < head.latency_start) begin
+      if (head.latency_start >= 0 && enable_change_edge[c] < head.latency_start) begin
         int latency;
         latency = int'(core_edge - 1 - head.latency_start);
         latency_checks++;
         latency_by_channel[c]++;
+        latency_last[c] = latency;
+        latency_last_start[c] = head.latency_start;
         held_latency_checks += head.side[12];
         if (latency > latency_worst)
           latency_worst = latency;
@@ -1241,11 +1270,14 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (model.expected[c].size() == 0 || head_seen[c])
         continue;
-      if (model.expected[c][0].latency_start >= 0 && !model.expected[c][0].waiting && enable_change_edge < model.expected[c][0].latency_start
+      if (model.expected[c][0].latency_start >= 0 && !model.expected[c][0].waiting && enable_change_edge[c] < model.expected[c][0].latency_start
           && core_edge - 1 - model.expected[c][0].latency_start >= LATENCY_BOUND + 1) begin
         fail($sformatf("channel %0d first beat of the half captured at %0d not presented within %0d cycles",
                        c, model.expected[c][0].latency_start, LATENCY_BOUND));
         latency_checks++;
+        latency_by_channel[c]++;
+        latency_last[c] = LATENCY_BOUND + 1;
+        latency_last_start[c] = model.expected[c][0].latency_start;
         latency_worst = LATENCY_BOUND + 1 > latency_worst ? LATENCY_BOUND + 1 : latency_worst;
         model.expected[c][0].latency_start = -1;
       end
@@ -1294,18 +1326,26 @@ module rxl_tb;
 
 
   function automatic void core_sample();
-    // track the reset port
+    // follow the reset port through the two-flop synchronizer
     if (!core_rst_n) begin
       core_high_count = 0;
-      core_in_reset = 1'b1;
-    end else if (core_high_count < 3) begin
-      core_high_count++;
-      if (core_high_count == 3) begin
-        core_end_edge = core_edge;
-        core_in_reset = 1'b0;
+      if (core_low_count < 3)
+        core_low_count++;
+      if (core_low_count == 3 && !core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_reset_edge = core_edge;
+      end
+    end else begin
+      core_low_count = 0;
+      if (core_in_reset && core_high_count < 3) begin
+        core_high_count++;
+        if (core_high_count == 3) begin
+          core_end_edge = core_edge;
+          core_in_reset = 1'b0;
+        end
       end
     end
-    if (!core_checks_on && core_edge >= core_assert_edge + 3)
+    if (!core_checks_on && core_reset_edge >= 0 && core_edge > core_reset_edge)
       core_checks_on = 1'b1;
     if (!core_checks_on)
       return;
@@ -1465,19 +1505,31 @@ module rxl_tb;
     bit [31:0] value;
     bit exact;
 
-    // track the reset port
+    // follow the reset port, whose third low sample resets the registers
     reset_ending = 1'b0;
     if (!cfg_rst_n) begin
       cfg_high_count = 0;
       cfg_in_reset = 1'b1;
-    end else if (cfg_high_count < 3) begin
-      cfg_high_count++;
-      if (cfg_high_count == 3) begin
-        cfg_in_reset = 1'b0;
-        reset_ending = 1'b1;
+      if (cfg_low_count < 3)
+        cfg_low_count++;
+      if (cfg_low_count == 3 && !cfg_held) begin
+        cfg_held = 1'b1;
+        cfg_reset_edge = cfg_edge;
+        cfg_reset_core_edge = core_edge;
+        shadow_cfg_reset();
+      end
+    end else begin
+      cfg_low_count = 0;
+      if (cfg_in_reset && cfg_high_count < 3) begin
+        cfg_high_count++;
+        if (cfg_high_count == 3) begin
+          cfg_in_reset = 1'b0;
+          cfg_held = 1'b0;
+          reset_ending = 1'b1;
+        end
       end
     end
-    if (!cfg_checks_on && cfg_edge >= cfg_assert_edge + 3)
+    if (!cfg_checks_on && cfg_reset_edge >= 0)
       cfg_checks_on = 1'b1;
     if (!cfg_checks_on)
       return;
@@ -1486,8 +1538,7 @@ module rxl_tb;
       read_outstanding = 1'b0;
       write_ready_rule = RULE_NONE;
       read_ready_rule = RULE_NONE;
-      if (cfg_edge >= cfg_assert_edge + 3)
-        check_axi_quiet();
+      check_axi_quiet();
       return;
     end
 
@@ -1799,42 +1850,65 @@ module rxl_tb;
                      tx_holds[0], tx_holds[1], tx_holds[2], tx_holds[3], tx_pool_holds));
   endtask
 
+  // Pick a point in a clock cycle for a reset assertion. A quarter of the points lie within 20 ps after
+  // the edge and a quarter within 20 ps before the next one. None lies on a core_clk edge, to avoid a race.
+  function automatic real assert_delay(int cycles);
+    real delay;
+    case (random_below(4))
+      0: delay = 0.001 + 0.019 * random_fraction();
+      1: delay = cycles * period_ns - 0.001 - 0.019 * random_fraction();
+      default: delay = cycles * period_ns * (0.02 + 0.96 * random_fraction());
+    endcase
+    if (cycles == 2 && delay > period_ns - 0.002 && delay < period_ns + 0.002)
+      delay = period_ns + 0.003;
+    return delay;
+  endfunction
+
+  longint axi_drop_checks = 0;
+  longint axi_drop_high = 0;
+
+  // check that the AXI4-Lite readies and valids fall with the assertion itself
+  task automatic assert_cfg_port();
+    bit [4:0] outputs;
+    outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};
+    cfg_rst_n = 1'b0;
+    #(0.001ns);
+    axi_drop_checks++;
+    if (outputs != 5'b0)
+      axi_drop_high++;
+    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI4-Lite awready, wready, arready, bvalid, rvalid %b 1 ps after cfg_rst_n was asserted (%b before)",
+                     {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}, outputs));
+  endtask
+
   // assert core_rst_n between two edges and release it the same distance from an edge
   task automatic core_reset(int cycles);
     @(posedge core_clk);
-    #((period_ns * (0.2 + 0.6 * random_fraction())) * 1ns);
+    #(assert_delay(1) * 1ns);
     core_rst_n = 1'b0;
-    core_assert_edge = core_edge;
-    core_in_reset = 1'b1;
     note($sformatf("core_rst_n asserted for %0d cycles", cycles));
     #((cycles * period_ns) * 1ns);
     core_rst_n = 1'b1;
   endtask
 
   task automatic cfg_reset(int cycles);
+    real delay;
     @(posedge cfg_clk);
-    #((period_ns * (random_below(2) * 1.0 + 0.2 + 0.6 * random_fraction())) * 1ns);
-    cfg_rst_n = 1'b0;
-    cfg_assert_edge = cfg_edge;
-    cfg_in_reset = 1'b1;
-    shadow_cfg_reset();
+    delay = assert_delay(2);
+    #(delay * 1ns);
+    assert_cfg_port();
     note($sformatf("cfg_rst_n asserted for %0d cfg cycles", cycles));
-    #((2 * cycles * period_ns) * 1ns);
+    #((2 * cycles * period_ns - 0.001) * 1ns);
     cfg_rst_n = 1'b1;
   endtask
 
   task automatic both_resets(int core_cycles);
     @(posedge cfg_clk);
-    #((period_ns * (0.2 + 0.6 * random_fraction())) * 1ns);
+    #(assert_delay(2) * 1ns);
     core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    core_assert_edge = core_edge;
-    core_in_reset = 1'b1;
-    cfg_assert_edge = cfg_edge;
-    cfg_in_reset = 1'b1;
-    shadow_cfg_reset();
+    assert_cfg_port();
     note($sformatf("both resets asserted for %0d core cycles", core_cycles));
-    #((core_cycles * period_ns) * 1ns);
+    #((core_cycles * period_ns - 0.001) * 1ns);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   endtask
@@ -1903,6 +1977,9 @@ module rxl_tb;
     end
     note($sformatf("%0d writes and %0d reads accepted at the edge after their readies were raised", write_ready_checks,
                    read_ready_checks));
+    if (axi_drop_checks != 0)
+      note($sformatf("%0d cfg_rst_n assertions checked for the AXI4-Lite outputs, %0d of them with an output high", axi_drop_checks,
+                     axi_drop_high));
     $display("FIGURE cycles %0d", core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -3082,7 +3159,7 @@ module rxl_tb;
     int full[4];
     int counts[3];
     int channels[3];
-    int helpers[3];
+    int fillers[3];
     flit_request_t request;
     watchdog_cycles = 30000;
     power_up(16, 8);
@@ -3095,23 +3172,23 @@ module rxl_tb;
     full = '{64, 64, 64, 64};
     counts = '{1, 4, 8};
     channels = '{0, 2, 3};
-    helpers = '{1, 3, 0};
+    fillers = '{1, 3, 0};
     for (int phase = 0; phase < 3; phase++) begin
       int channel;
-      int helper;
+      int filler;
       channel = channels[phase];
-      helper = helpers[phase];
+      filler = fillers[phase];
       note($sformatf("phase: %0d-slot halves of channel %0d with ready low until its queue is full", counts[phase], channel));
       relink_with_limits(full, 72);
       check_credits_settle("with a pool limit of 72");
       set_ready(channel, READY_OFF, 0);
-      set_ready(helper, READY_OFF, 0);
+      set_ready(filler, READY_OFF, 0);
       for (int i = 0; i < 32; i++)
         tx_script.push_back(request_of(layout_single(channel, counts[phase]), layout_single(channel, counts[phase])));
       wait_quiet(1'b0);
       if (tx_holds[channel] != 0)
         fail($sformatf("channel %0d still holds %0d credits with its queue full", channel, tx_holds[channel]));
-      exhaust_pool(helper);
+      exhaust_pool(filler);
       note($sformatf("phase: one half beyond the credits of channel %0d and the pool", channel));
       request = request_of(layout_single(channel, counts[phase]), layout_empty());
       request.payload = 2'b01;
@@ -3247,10 +3324,104 @@ module rxl_tb;
     set_ready_all(READY_ON, 100);
   endtask
 
+  // channels enabled again next to an idle one
+
+  // Fill the halves with req and wrh at random or in two blocks. With req in slots 0 to 4 the head of wrh
+  // waits in bank 5 with the idle slot, which took the idle channel to 10 cycles when the bank arbiter
+  // kept the urgent marks of disabled channels.
+  function automatic layout_t layout_disabled_pair(int style);
+    case (style)
+      1: return layout_list(0, 0, 0, 0, 0, 1, 1, 1);
+      2: return layout_list(1, 1, 1, 1, 1, 0, 0, 0);
+      default: return layout_random(100, 4'b0011);
+    endcase
+  endfunction
+
+  // Queue twelve halves behind the disabled req and wrh, capture a half with one slot of the idle
+  // channel at edge n, and enable req and wrh again at edge n + distance by a write or a cfg reset.
+  task automatic enable_latency_case(int idle_channel, int style, int distance, bit by_reset, output int latency);
+    layout_t layout;
+    longint capture_edge;
+    longint change_edge;
+    int checks_before;
+    bit [1:0] response;
+    wait_quiet(1'b1);
+    write_register(ADDRESS_CTRL, 32'hC);
+    wait_cycles(4);
+
+    // place the capture so that the change falls on a cfg_clk edge
+    capture_edge = core_edge + 40;
+    if ((capture_edge + distance) % 2 == 0)
+      capture_edge++;
+    change_edge = capture_edge + distance;
+    tx_not_before = capture_edge - 24;
+    tx_phase = int'(capture_edge % 2);
+    for (int i = 0; i < 6; i++)
+      tx_script.push_back(request_of(layout_disabled_pair(style), layout_disabled_pair(style)));
+    layout = layout_disabled_pair(style);
+    layout[5] = 3'(idle_channel);
+    tx_script.push_back(request_of(layout, layout_disabled_pair(style)));
+    for (int i = 0; i < 6; i++)
+      tx_script.push_back(request_of(layout_disabled_pair(style), layout_disabled_pair(style)));
+    checks_before = latency_by_channel[idle_channel];
+
+    // enable req and wrh again
+    if (by_reset) begin
+      while (core_edge < change_edge - 6)
+        @(posedge core_clk);
+      #(assert_delay(2) * 1ns);
+      assert_cfg_port();
+      #((8 * period_ns - 0.001) * 1ns);
+      cfg_rst_n = 1'b1;
+      if (cfg_reset_core_edge != change_edge)
+        fail($sformatf("cfg reset acted at edge %0d instead of %0d", cfg_reset_core_edge, change_edge));
+    end else begin
+      while (core_edge < change_edge - 4)
+        @(posedge core_clk);
+      axi_write(ADDRESS_CTRL, 32'hF, 4'hF, response, 1'b1);
+      if (write_accept_core_edge != change_edge)
+        fail($sformatf("CTRL write accepted at edge %0d instead of %0d", write_accept_core_edge, change_edge));
+    end
+    wait_quiet(1'b1);
+    tx_not_before = 0;
+    tx_phase = -1;
+
+    // check that exactly this capture was measured
+    latency = latency_last[idle_channel];
+    if (latency_by_channel[idle_channel] != checks_before + 1 || latency_last_start[idle_channel] != capture_edge)
+      fail($sformatf("channel %0d latency of the half captured at %0d not checked (%0d checks, last from %0d)", idle_channel,
+                     capture_edge, latency_by_channel[idle_channel] - checks_before, latency_last_start[idle_channel]));
+  endtask
+
+  task automatic enable_latency_cases();
+    string ways[2];
+    string styles[3];
+    string results;
+    int latency;
+    ways = '{"CTRL write", "cfg reset"};
+    styles = '{"random req and wrh", "req in slots 0 to 4", "wrh in slots 0 to 4"};
+    set_ready_all(READY_ON, 100);
+    for (int way = 0; way < 2; way++) begin
+      for (int channel = 2; channel < CHANNELS; channel++) begin
+        for (int style = 0; style < 3; style++) begin
+          note($sformatf("phase: channel %0d idle, req and wrh (%s) enabled again by a %s at n - 2 to n + 9", channel, styles[style],
+                         ways[way]));
+          results = "";
+          for (int distance = -2; distance <= 9; distance++) begin
+            enable_latency_case(channel, style, distance, 1'(way), latency);
+            results = {results, $sformatf(" %0d", latency)};
+          end
+          note($sformatf("channel %0d first beat after the %s at n - 2 to n + 9 (%s): L =%s", channel, ways[way], styles[style],
+                         results));
+        end
+      end
+    end
+  endtask
+
   // bank conflicts with an idle channel
 
   task automatic test_conflict();
-    watchdog_cycles = 14000;
+    watchdog_cycles = 60000;
     power_up(16, 8);
     set_ready_all(READY_ON, 100);
     note("phase: isolated halves into an empty block");
@@ -3276,6 +3447,7 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++)
       if (latency_by_channel[c] < 16)
         fail($sformatf("only %0d idle-channel latencies checked on channel %0d", latency_by_channel[c], c));
+    enable_latency_cases();
     bank_hazards();
     finish_test();
   endtask
@@ -3581,12 +3753,191 @@ module rxl_tb;
     finish_test();
   endtask
 
+  // cfg reset edge seen through the core domain
+
+  localparam int EDGE_POOL_LIMIT = 24;
+  int enable_offset = -1;
+
+  // Stall the block with req disabled on a backlog, wrh at a limit of 2 with both credits held, and every
+  // pool credit spent on rows that req still holds. Then send only idle halves on even edges.
+  task automatic stall_for_change();
+    int limits[4];
+    int cycles;
+    int quiet_cycles;
+    limits = '{64, 2, 64, 64};
+    traffic_mode = MODE_OFF;
+    set_ready_all(READY_ON, 100);
+    wait_quiet(1'b1);
+    relink_with_limits(limits, EDGE_POOL_LIMIT);
+    check_credits_settle("with a wrh limit of 2 and a pool limit of 24");
+    write_register(ADDRESS_CTRL, 32'hE);
+
+    // fill the pool with rows that req holds
+    set_random_errors(0, 0, 0, 0, 0, 0);
+    random_channels = 4'b1101;
+    random_fill = 60;
+    traffic_mode = MODE_RANDOM;
+    cycles = 0;
+    quiet_cycles = 0;
+    while (quiet_cycles < 40 && cycles < 3000) begin
+      @(posedge core_clk);
+      cycles++;
+      quiet_cycles++;
+      if (tx_pool_holds != 0 || last_grant[4] == core_edge || model.expected[1].size() + model.expected[2].size() + model.expected[3].size() != 0)
+        quiet_cycles = 0;
+    end
+    traffic_mode = MODE_OFF;
+    tx_phase = 0;
+    for (int i = 0; i < 40; i++)
+      tx_script.push_back(request_idle());
+    wait_cycles(20);
+    if (tx_holds[1] != 2 || tx_pool_holds != 0 || model.expected[0].size() == 0 || core_edge - last_grant[4] < 60)
+      fail($sformatf("block not stalled: transmitter holds %0d wrh and %0d pool credits, %0d req beats waiting, last pool credit at %0d",
+                     tx_holds[1], tx_pool_holds, model.expected[0].size(), last_grant[4]));
+    else
+      note($sformatf("stalled with %0d req beats waiting, 2 wrh credits held, no pool credit since edge %0d", model.expected[0].size(),
+                     last_grant[4]));
+  endtask
+
+  // present one transfer so that its readies are high between cfg_clk edges change_edge - 6 and
+  // change_edge - 4, with the response of the other kind of transfer held
+  task automatic axi_busy_before(longint change_edge, bit write_ready);
+    while (core_edge < change_edge - 20)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    if (write_ready) begin
+      axi_araddr = ADDRESS_CTRL;
+      axi_arvalid = 1'b1;
+      axi_rready = 1'b0;
+      do @(posedge cfg_clk); while (axi_arready !== 1'b1);
+      @(negedge core_clk);
+      axi_arvalid = 1'b0;
+    end else begin
+      axi_awaddr = ADDRESS_LIMIT + 12'hC;
+      axi_wdata = 32'd64;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_bready = 1'b0;
+      do @(posedge cfg_clk); while (!(axi_awready === 1'b1 && axi_wready === 1'b1));
+      @(negedge core_clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+    end
+    while (core_edge < change_edge - 7)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    if (write_ready) begin
+      axi_awaddr = ADDRESS_LIMIT + 12'hC;
+      axi_wdata = 32'd64;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_araddr = ADDRESS_CTRL;
+      axi_arvalid = 1'b1;
+    end
+  endtask
+
+  task automatic write_at(bit [11:0] address, bit [31:0] data, longint accept_edge);
+    bit [1:0] response;
+    while (core_edge < accept_edge - 4)
+      @(posedge core_clk);
+    axi_write(address, data, 4'hF, response, 1'b1);
+    if (write_accept_core_edge != accept_edge)
+      fail($sformatf("write of %h accepted at edge %0d instead of %0d", address, write_accept_core_edge, accept_edge));
+  endtask
+
+  function automatic void expect_edge(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s at edge %0d, expected %0d", what, seen, expected));
+  endfunction
+
+  // Change the limits and the enable from the stalled state, by writes (reference) or by a cfg reset
+  // asserted phase_ns after cfg_clk edge change_edge - 6, and find each change at the ports.
+  task automatic change_round(bit by_reset, real phase_ns, bit write_ready);
+    longint change_edge;
+    int saved_fill;
+    int cycles;
+    saved_fill = random_fill;
+    stall_for_change();
+    change_edge = core_edge + 30;
+    if (change_edge % 2 == 0)
+      change_edge++;
+    watch_from = change_edge - 10;
+    first_beat = '{-1, -1, -1, -1};
+    first_grant = '{-1, -1, -1, -1, -1};
+
+    if (!by_reset) begin
+      // one register at a time, eight edges apart
+      write_at(ADDRESS_LIMIT + 12'h4, 32'd64, change_edge);
+      write_at(ADDRESS_POOL, 32'd252, change_edge + 8);
+      write_at(ADDRESS_CTRL, 32'hF, change_edge + 16);
+      while (core_edge < change_edge + 50)
+        @(posedge core_clk);
+      expect_edge("first wrh credit after LIMIT_WRH was raised", first_grant[1], change_edge + 2);
+      expect_edge("first pool credit after LIMIT_POOL was raised", first_grant[4], change_edge + 10);
+      enable_offset = int'(first_beat[0] - change_edge - 16);
+      if (first_beat[0] < change_edge + 18)
+        fail($sformatf("first req beat at edge %0d after the CTRL write at %0d", first_beat[0], change_edge + 16));
+      note($sformatf("writes accepted at %0d, %0d and %0d: first wrh credit at %0d, pool credit at %0d, req beat at %0d (%0d edges after CTRL)",
+                     change_edge, change_edge + 8, change_edge + 16, first_grant[1], first_grant[4], first_beat[0], enable_offset));
+    end else begin
+      axi_busy_before(change_edge, write_ready);
+      while (core_edge < change_edge - 6)
+        @(posedge core_clk);
+      #(phase_ns * 1ns);
+      if (write_ready ? !(axi_awready && axi_wready && axi_rvalid) : !(axi_arready && axi_bvalid))
+        fail("the readies and the held response were not high before cfg_rst_n was asserted");
+      assert_cfg_port();
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      cycles = 4 + random_below(4);
+      #((2 * cycles * period_ns - 0.001) * 1ns);
+      cfg_rst_n = 1'b1;
+      while (core_edge < change_edge + 34)
+        @(posedge core_clk);
+      expect_edge("cfg reset took effect", cfg_reset_core_edge, change_edge);
+      expect_edge("first wrh credit after the cfg reset", first_grant[1], cfg_reset_core_edge + 2);
+      expect_edge("first pool credit after the cfg reset", first_grant[4], cfg_reset_core_edge + 2);
+      expect_edge("first req beat after the cfg reset", first_beat[0], cfg_reset_core_edge + enable_offset);
+      note($sformatf("cfg_rst_n asserted %0.3f ns after edge %0d for %0d cfg cycles, reset at %0d: first wrh credit at %0d, pool credit at %0d, req beat at %0d",
+                     phase_ns, change_edge - 6, cycles, cfg_reset_core_edge, first_grant[1], first_grant[4], first_beat[0]));
+    end
+    watch_from = -1;
+
+    // release the backlog in traffic on every channel
+    tx_phase = -1;
+    random_channels = 4'hF;
+    random_fill = saved_fill;
+    traffic_mode = MODE_RANDOM;
+    wait_cycles(150);
+    flush_tracker();
+    wait_quiet(1'b1);
+    check_credits_settle("after the change");
+  endtask
+
+  task automatic cfg_reset_edges();
+    real phases[6];
+    // points between the edges, none on a core_clk edge (0.941 ns) or a cfg_clk edge (1.882 ns)
+    phases = '{0.002, 0.47, 0.939, 0.944, 1.41, 1.880};
+    note("phase: limits and enable raised by writes from a stalled block");
+    change_round(1'b0, 0.0, 1'b0);
+    foreach (phases[i]) begin
+      note($sformatf("phase: cfg reset asserted %0.3f ns after a cfg_clk edge from a stalled block", phases[i]));
+      change_round(1'b1, phases[i], i % 2 == 0);
+    end
+  endtask
+
   task automatic test_reset_cfg();
     bit [31:0] value;
     bit [1:0] response;
     string kinds[3];
     kinds = '{"read", "write", "read"};
-    watchdog_cycles = 9000;
+    watchdog_cycles = 20000;
     power_up(16, 8);
     set_random_errors(6, 2, 30, 10, 5, 2);
     traffic_mode = MODE_RANDOM;
@@ -3635,6 +3986,9 @@ module rxl_tb;
     flush_tracker();
     wait_quiet(1'b1);
     check_counters("after the cfg resets");
+    traffic_mode = MODE_OFF;
+    cfg_reset_edges();
+    check_counters("after the cfg reset edges");
     finish_test();
   endtask
 
