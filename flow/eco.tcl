@@ -364,44 +364,54 @@ proc pin_driver {name} {
 set faster {R L L SL}
 set swapped_slew 0
 set slew_limit [expr {320.0 - $slew_margin}]
-set before $timing
-set near [slew_pins $slew_limit]
-puts "eco: [dict size $near] pins within $slew_margin ps of the slew limit at the slow corner"
-set this_round {}
-dict for {name slew} $near {
-  set inst [pin_driver $name]
-  if {$inst eq "" || [dict exists $this_round $inst]} continue
-  set master [[sta::sta_to_db_inst $inst] getMaster]
-  if {[$master isBlock]} continue
-  set vt [flavour_of $inst]
-  if {![dict exists $faster $vt]} continue
-  if {[swap_flavour $inst [dict get $faster $vt]]} {
-    dict set this_round $inst $vt
-    puts "eco: slew at $name [format %.1f $slew] ps, [get_full_name $inst] from $vt to [dict get $faster $vt]"
-  }
-}
-set timing [timing_now]
-dict for {inst vt} $this_round {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} { set worst $slack }
-  }
-  if {$worst < $slew_hold} {
-    swap_flavour $inst $vt
-    dict unset this_round $inst
-    puts "eco: [get_full_name $inst] back to $vt, hold through it [format %.1f $worst] ps"
-  }
-}
-set timing [timing_now]
-if {[lindex $timing 0] < [lindex $before 0] - 0.01 || [lindex $timing 2] < min($slew_hold, [lindex $before 2]) - 0.01} {
-  dict for {inst vt} $this_round { swap_flavour $inst $vt }
+
+# Repeat the swap a flavour at a time, up to three rounds
+# One round left 8 pins over the limit on clean-5, whose scan-enable buffer went from R to L and
+# still drove 340 ps.
+for {set round 1} {$round <= 3} {incr round} {
+  set before $timing
+  set near [slew_pins $slew_limit]
+  puts "eco: slew round $round, [dict size $near] pins within $slew_margin ps of the slew limit at the slow corner"
   set this_round {}
+  dict for {name slew} $near {
+    set inst [pin_driver $name]
+    if {$inst eq "" || [dict exists $this_round $inst]} continue
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock]} continue
+    set vt [flavour_of $inst]
+    if {![dict exists $faster $vt]} continue
+    if {[swap_flavour $inst [dict get $faster $vt]]} {
+      dict set this_round $inst $vt
+      puts "eco: slew at $name [format %.1f $slew] ps, [get_full_name $inst] from $vt to [dict get $faster $vt]"
+    }
+  }
+  if {![dict size $this_round]} break
   set timing [timing_now]
-  puts "eco: slew swaps undone, [timing_text $timing]"
+  dict for {inst vt} $this_round {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    if {$worst < $slew_hold} {
+      swap_flavour $inst $vt
+      dict unset this_round $inst
+      puts "eco: [get_full_name $inst] back to $vt, hold through it [format %.1f $worst] ps"
+    }
+  }
+  set timing [timing_now]
+  if {[lindex $timing 0] < [lindex $before 0] - 0.01 || [lindex $timing 2] < min($slew_hold, [lindex $before 2]) - 0.01} {
+    dict for {inst vt} $this_round { swap_flavour $inst $vt }
+    set this_round {}
+    set timing [timing_now]
+    puts "eco: slew swaps undone, [timing_text $timing]"
+  }
+  dict for {inst vt} $this_round { if {[dict get $faster $vt] eq "SL"} { incr sl } }
+  incr swapped_slew [dict size $this_round]
+  set left [slew_pins 320]
+  puts "eco: slew round $round, [dict size $this_round] cells one flavour faster, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
+  if {![dict size $this_round] || ![dict size $left]} break
 }
-dict for {inst vt} $this_round { if {[dict get $faster $vt] eq "SL"} { incr sl } }
-set swapped_slew [dict size $this_round]
 set left [slew_pins 320]
 puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
 
