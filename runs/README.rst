@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Release 1.0 is clean-2, and clean-3 is the latest rebuild.
+Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Release 1.0 is clean-2, and clean-5 is the latest rebuild.
 
 One row for each run that reached a stage worth keeping. WNS and TNS are setup at the slow corner on ``core_clk`` (the worst clock), with ideal clocks before the tree. Hold is the worst hold slack at the fast corner once the tree exists. Cells are the placed standard cells without taps and macros. Each run that decided something has a record beside this file.
 
@@ -491,4 +491,15 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - wires unchanged
      - not counted
      - not counted
+     - clean_rebuild.rst
+   * - clean-5
+     - ef4f547 (``make signoff`` in a clean clone of 0174e05 at 8 threads; the ECO stage and those after it rerun at ef4f547)
+     - 6_final, signoff-15 and signoff-16
+     - -5.6
+     - -5.6
+     - +4.6 func (SS), +5.0 func and +6.1 shift (FF)
+     - 0
+     - 0 in sign-off and in the router's report
+     - 8629.2
+     - 54588
      - clean_rebuild.rst

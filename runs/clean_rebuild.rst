@@ -1,6 +1,128 @@
 Clean rebuilds with ``make signoff``
 =====================================
 
+clean-5
+-------
+
+Run clean-5 is ``make FLOW_THREADS=8 signoff`` in a fresh clone of 0174e05 with an empty ``build/``, from synthesis to GDS. It is the first layout of the RTL of 068f15b: a disabled channel holds no urgent mark, and each domain takes its reset at one clock edge from a two-flop synchronizer without reset. Its constraints give the SRAM setup and hold checks their 10% (``-cell_check``, both modes), and the ECO stage now reruns on a change of the shift constraints. While it ran, the testbench of 74b3db4, the pending list and the skew script's path order were copied into the clone; none of them is read by a flow stage. The first pass was stopped in its finishing stage, once the ECO stage had left 8 pins over the slew limit after one round, and the clone took ef4f547, whose ECO stage repeats the slew step up to three rounds. ``make signoff`` then ran again from the ECO stage. Its database is therefore what ``make signoff`` rebuilds at ef4f547.
+
+Stage times: synthesis to placement 11 minutes, clock trees 33, global route with repair 61, detailed route 63, ECO 7, finishing, views and constraints 12, sign-off 26. The tree stage ended at -69.3 ps of setup (35 endpoints, all in the bank arbiter's grant loop from queue 3's read data), where the same stage on clean-3's placement ended at +1.5 ps (lead-1, ``runs/closure_trials.rst``); the global route's repair brought it back to +10.3 ps. The cause was not traced.
+
+Global route met the gate with no overflow::
+
+    route: core_clk worst setup slack 10.300205 ps against -47.05880125 ps: ok
+    route: cfg_clk worst setup slack 339.693787 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 17.532974 ps against -50.0 ps: ok
+    route: worst hold slack 5.838579643106664 ps against 0 ps: ok
+
+Detailed routing ended with no violation; the wires are 812,080 um on M2 to M7 with 745,158 vias. The ECO stage::
+
+    eco: routed worst setup slack -12.7 ps (TNS -17.7), hold slack 3.2 ps (TNS 0.0)
+    eco: setup round 2, 3 cells to SL, setup -5.6 ps (TNS -5.6), hold 3.2 ps (TNS 0.0)
+    eco: setup round 3, 0 cells to SL, setup -5.6 ps (TNS -5.6), hold 3.2 ps (TNS 0.0)
+    eco: slew round 1, 4 cells one flavour faster, 8 pins over the limit at the slow corner, setup -5.6 ps (TNS -5.6), hold 3.2 ps (TNS 0.0)
+    eco: slew at row_manager.readers[322]$_SDFF_PN0_/SE 339.1 ps, wire5800 from L to SL
+    eco: slew round 2, 1 cells one flavour faster, 8 pins over the limit at the slow corner, setup -5.6 ps (TNS -5.6), hold 3.2 ps (TNS 0.0)
+    eco: shift hold 4.6 ps, 0 cells on shift hold paths under 3.0 ps
+
+The pins over the slew limit are SE pins of ``row_manager.readers`` registers on the scan-enable net behind ``wire5800``, a buffer that the global route's repair placed; its wire sets the slew, so the faster flavours gained 1.3 ps. The remaining setup path is already in SLVT.
+
+clean-5: sign-off
+~~~~~~~~~~~~~~~~~
+
+signoff-15, the run within ``make signoff`` (``--record``, 8 cores, 26 minutes), ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.005589 ns (at least 0), gen_queue[3].slot_queue.storage.memory/rdata_out[10] to bank_arbiter.gen_channel[3].entry_valid$_SDFF_PN0_/D; 1 of 20072 endpoints miss, by 0.005589 ns in all
+    fail slew/func/SS: 5 pins over; worst row_manager.readers[322]$_SDFF_PN0_/SE 0.3238 ns (at most 0.32), row_manager.readers[338]$_SDFF_PN0_/SE 0.3224 ns (at most 0.32)
+    fail slew/func/FF: 8 pins over; worst row_manager.readers[322]$_SDFF_PN0_/SE 0.3381 ns (at most 0.32), row_manager.readers[338]$_SDFF_PN0_/SE 0.3366 ns (at most 0.32)
+
+Both misses were added to the pending list after signoff-15. signoff-16, the same configuration on the same build with that list (6 cores, not recorded), ends SIGNOFF_16_VERDICT.
+
+.. list-table:: clean-5 against clean-4
+   :header-rows: 1
+
+   * - Item
+     - clean-4 (signoff-14)
+     - clean-5 (signoff-15)
+   * - setup, both modes
+     - +8.2 ps at SS, +162.5 TT, +248.6 FF
+     - -5.6 ps at SS (1 endpoint), +132.3 TT, +184.5 FF
+   * - hold, func
+     - +17.3 ps at SS, +14.5 TT, +4.1 FF
+     - +4.6 ps at SS, +7.9 TT, +5.0 FF
+   * - hold, shift
+     - inputs +2.4 ps and outputs +3.5 ps at FF
+     - inputs +6.7 ps and outputs +6.1 ps at FF
+   * - SRAM inputs with the 10% check derate (flow session, both corners)
+     - not derated
+     - setup +21.2 ps at SS (``gen_queue[0]`` ``ren_in``), hold +8.3 ps at FF (``gen_queue[3]`` ``wen_in``), over the 2,240 input pins of the 12 macros
+   * - signal slew
+     - met, 305.8 ps at SS
+     - 5 pins over at SS, 6 at TT, 8 at FF (323.8 / 327.5 / 338.1 ps)
+   * - capacitance, clock slew
+     - 18.2 fF, 49.5 ps at TT
+     - 15.9 fF, 48.4 ps at TT
+   * - mutants
+     - 25 of 30, control 19 of 20
+     - 26 of 30, control 19 of 20
+   * - IR drop, power
+     - VDD 2.01%, VSS 1.90%; 104.2 mW
+     - VDD 2.00%, VSS 1.89%; 105.6 mW
+
+Every other check passed: DRC deck, LVS, routing, equivalence (9,326 registers), gate-level simulation (24 of 24), parasitics, crossings (with the new synchronizers), clocks (sign-off's port skew on ``core_clk`` 32.7 ps at SS against 47.1), constraints, exceptions, coverage (lines 100%, branches 98.9%) and the RTL and bench checks. The bench's worst idle-channel latency is 9 cycles, now with the 144 cases of channels enabled again. The final database holds 54,588 standard cells and the 12 macros, 8,629.2 um2 of standard cells.
+
+clean-5: the project's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay now counts late arrivals, and the skew is the late arrival at one sink less the early arrival at another with the common path's pessimism removed (ac975b2, 74b3db4); the hold-buffer share counts the routing stage's hold mends. Measured on the final database, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - clean-4
+     - clean-5
+   * - Utilization, placed
+     - at most 70%
+     - 54.9%
+     - 55.1%
+   * - ``core_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 306.2 / 223.1 ps (mean of early and late)
+     - 314.9 / 227.2 ps (late)
+   * - ``noc_clk`` insertion delay, SS / FF
+     - 350 ps
+     - 209.1 / 140.1 ps (mean of early and late)
+     - 247.0 / 164.0 ps (late)
+   * - Skew among unscheduled sinks, SS / FF
+     - 80 ps
+     - core 83.1 / 68.6, cfg 5.6 / 5.6, noc 24.1 / 20.7 ps (mean arrivals)
+     - core 99.0 (fails) / 77.7, cfg 7.0 / 5.3, noc 38.8 / 30.9 ps (with derates); mean arrivals core 66.2 / 58.5
+   * - Port-register spread, SS / FF
+     - 20 ps
+     - core 29.2 / 35.1 (fails), cfg 3.5 / 3.8, noc 15.8 / 13.5 ps
+     - core 29.0 / 31.7 (fails), cfg 1.1 / 1.0, noc 11.5 / 10.5 ps
+   * - Scheduled arrivals within 15 ps of plan
+     - every figure
+     - 175 of 210
+     - 142 of 210 (banks 21 to 35 ps early at SS, bank arbiter registers 16 to 22 ps early at SS; queues within 8 ps)
+   * - Hold buffers
+     - under 10% of cell area
+     - 8.5% (7,061 cells, holdN only)
+     - 8.6% (7,285 cells, 742.2 um2, with the hold mends)
+   * - SLVT share
+     - at most 28%
+     - 8.6%
+     - 10.4%
+   * - Clock slew, SS / FF (reported only)
+     - none in the SDC
+     - 153.8 / 153.4 ps
+     - 116.5 / 113.2 ps at ``core_clk`` leaf buffers
+
+The scan shift simulation of the final netlist passed (all 16 chains shift 200 bits; the sampling flops of the reset synchronizers are on chains, none at an end), and so did the four-state reset simulation (389 cycles, no unknown control output). ``make signoff`` ended ``signoff: failed: sign-off measurements``, since sign-off failed and the skew, the port-register spread and the offsets miss their limits. ``signoff run --early`` on clean-5's placed database passed its four checks.
+
 clean-4
 -------
 

@@ -2,9 +2,9 @@
 
 Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expansion controller. It takes 256-byte latency-optimized flits from the logical PHY as two 128-byte halves, checks the CRC of each half, follows the flit sequence for replay, and delivers the 16-byte slots of every accepted half on four credited channels (memory request, write header, write data and I/O). The block is `rxl_top`, implemented flat in ASAP7 at 1.0625 GHz with eight 256x128 data banks, four 64x64 slot queues and about 50,000 standard cells. A 576-bit fabric bus on its own clock passes through it from west to east in two register stages.
 
-![Final layout of run clean-4](runs/layout_final.png)
+![Final layout of run clean-5](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is clean-4, `make signoff` from a clean clone at 8 threads whose database is what the flow of 73143b6 rebuilds (record `runs/clean_rebuild.rst`). Setup and hold pass in both modes at SS, TT and FF (setup +8.2 ps at SS; clean-3: +4.9 ps), and so do every slew, capacitance and clock check of sign-off; the last signal-slew pins went to a new slew step of the ECO stage, and the output hold in scan shift to a new shift-mode hold step there (+2.4 ps at FF on the inputs, +3.5 ps on the outputs; clean-3: -9.3 ps). One item stays open in `signoff/pending`: the mutants (25 of 30 caught, bar 26). The full sign-off run on this build (signoff-14, recorded in `runs/signoff.csv`) ends `SIGNOFF OPEN` with 26 checks passed and only the mutants open. The project's own measurements pass the insertion delay (306.2 ps at SS), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew among unscheduled sinks (83.1 ps at SS, limit 80), the `core_clk` port-register spread (29.2 ps at SS, 35.1 ps at FF, limit 20) and 35 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending`: setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -45,46 +45,48 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-12 `bench` (clean-4) |
-| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-12 `bench` |
-| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-12 `bench` |
-| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles | signoff-12 `bench`, all twelve runs |
-| RTL line and branch coverage | 90% each | lines 100%, branches 99.4% | signoff-12 `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (open); control 19 of 20 | signoff-12 `mutants` |
+| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-15 `bench` (clean-5) |
+| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-15 `bench` |
+| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-15 `bench` |
+| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n` | signoff-15 `bench`, all twelve runs |
+| RTL line and branch coverage | 90% each | lines 100%, branches 98.9% (the two test-mode branches of the reset synchronizer are not reached) | signoff-15 `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-15 `mutants` |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
-| Global routing overflow | 0 | 0 | clean-4 |
-| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` +15.1 ps, `noc_clk` +36.1 ps, `cfg_clk` +304.8 ps; hold +8.9 ps (gate met; clean-3: `core_clk` +9.6 ps) | clean-4 |
-| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 51.0% at synthesis, 54.9% placed | clean-4 |
-| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps | core 306.2 ps at SS, 223.1 ps at FF (clean-3: 299.8 ps at SS); noc 209.1 ps at SS, 140.1 ps at FF | clean-4, own script |
-| Skew among unscheduled sinks | at most 80 ps | core 83.1 ps at SS (fails), 68.6 ps at FF; cfg 5.6 / 5.6; noc 24.1 / 20.7 (clean-3: core 62.6 ps at SS) | clean-4, own script |
-| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 29.2 ps at SS and 35.1 at FF (fail; clean-3: 25.6 / 29.3); cfg 3.5 / 3.8; noc 15.8 / 13.5; sign-off's port skew passes for every clock (core 39.4 ps at SS against 47.1) | clean-4, signoff-12 |
-| Scheduled arrivals | within 15 ps of plan | 175 of 210 figures within; banks 0 to 3, 5 and 6 17 to 31 ps earlier than planned at SS, queues 2 and 3 24 to 35 ps late, a few grant, issue and replay-status registers up to 17 ps off (clean-3: 180 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-4, own script |
-| Hold buffers | under 10% of cell area | 8.5% (7,061 cells, 719.4 um2) | clean-4, own script |
-| SLVT share | at most 28% of cells | 8.6% | clean-4, own script |
-| Signal routing layers | M2 to M7 | M2 to M7, nothing above (791,424 um of wire, 725,046 vias) | signoff-12 `routing` |
-| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup +8.2 ps at SS, +162.5 at TT, +248.6 at FF; hold in func +17.3 / +14.5 / +4.1 ps at SS / TT / FF; in shift the inputs +17.3 / +14.5 / +2.4 ps and the outputs +53.3 / +21.8 / +3.5 ps; removal met. clean-3: setup +4.9 ps, output hold in shift -9.3 ps at FF | signoff-14 |
-| Static IR drop | at most 3% per rail | VDD 2.01%, VSS 1.90% | signoff-12 `ir` |
-| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-12, clean-4 |
-| Clock-path slew | 60 ps at TT (sign-off limit) | 49.5 ps at TT at most; own script 153.8 ps at SS and 153.4 ps at FF at `clkbuf_leaf_1_core_clk/A` (the SDC sets no limit) | signoff-12, clean-4 |
-| Slew and capacitance of signal pins | sign-off limits | met in both modes at every corner: slew 305.8 ps at most at SS against 320, capacitance 18.2 fF against 23.0 (clean-3: 4 slew pins at SS) | signoff-12 |
-| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,324 registers; 24 of 24 gate-level runs) | signoff-12 |
-| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-4 |
-| Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | clean-4 |
-| Cells and area | about 50,000 cells | 54,755 placed cells and 12 macros; 8,429.4 um2 of standard cells, 58.2% of the core with the macros | signoff-12 |
-| Power on the workload | recorded | 104.2 mW at TT (67.6 mW macros, 9.9 mW clock network, 1.7 mW leakage) | signoff-12 `power` |
+| Global routing overflow | 0 | 0 | clean-5 |
+| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` +10.3 ps, `noc_clk` +17.5 ps, `cfg_clk` +339.7 ps; hold +5.8 ps (gate met; clean-4: `core_clk` +15.1 ps) | clean-5 |
+| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.1% placed | clean-5 |
+| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival: core 314.9 ps at SS, 227.2 ps at FF; noc 247.0 ps at SS, 164.0 ps at FF (clean-4, mean of early and late: core 306.2 ps at SS) | clean-5, own script |
+| Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 99.0 ps at SS (fails), 77.7 ps at FF; cfg 7.0 / 5.3; noc 38.8 / 30.9. Mean arrivals spread core 66.2 ps at SS (clean-4: 83.1 ps) | clean-5, own script |
+| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 29.0 ps at SS and 31.7 at FF (fail; clean-4: 29.2 / 35.1); cfg 1.1 / 1.0; noc 11.5 / 10.5; sign-off's port skew passes for every clock (core 32.7 ps at SS against 47.1) | clean-5, signoff-15 |
+| Scheduled arrivals | within 15 ps of plan | 142 of 210 figures within; the eight banks 21 to 35 ps earlier than planned at SS (banks 1, 4 and 5 also 17 to 28 ps late at FF), the bank arbiter's grant-loop registers 16 to 22 ps before the mean at SS; queues within 8 ps (clean-4: 175 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-5, own script |
+| Hold buffers | under 10% of cell area | 8.6% (7,285 cells, 742.2 um2, the routing stage's hold mends included) | clean-5, own script |
+| SLVT share | at most 28% of cells | 10.4% | clean-5, own script |
+| Signal routing layers | M2 to M7 | M2 to M7, nothing above (812,080 um of wire, 745,158 vias) | signoff-15 `routing` |
+| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -5.6 ps at SS on one endpoint (fails, pending), +132.3 at TT, +184.5 at FF; hold in func +4.6 / +7.9 / +5.0 ps at SS / TT / FF; in shift the inputs +4.6 / +7.9 / +6.7 ps and the outputs +49.1 / +23.0 / +6.1 ps; removal met. The SRAM setup and hold checks carry their 10% (worst at the macro inputs: setup +21.2 ps at SS, hold +8.3 ps at FF, from the flow's two-corner session). clean-4: setup +8.2 ps | signoff-15 |
+| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-15 `ir` |
+| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-15, clean-5 |
+| Clock-path slew | 60 ps at TT (sign-off limit) | 48.4 ps at TT at most; own script 116.5 ps at SS and 113.2 ps at FF at `core_clk` leaf buffers (the SDC sets no limit) | signoff-15, clean-5 |
+| Slew and capacitance of signal pins | sign-off limits | slew fails (pending): 5 pins over 320 ps at SS, 6 at TT, 8 at FF in both modes, all scan-enable pins behind one buffer (worst 323.8 ps at SS, 338.1 ps at FF); capacitance 15.9 fF against 23.0 (clean-4: slew met, 305.8 ps) | signoff-15 |
+| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,326 registers; 24 of 24 gate-level runs) | signoff-15 |
+| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-5 |
+| Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | clean-5 |
+| Cells and area | about 50,000 cells | 54,588 standard cells and 12 macros; 8,629.2 um2 of standard cells | clean-5, signoff-15 |
+| Power on the workload | recorded | 105.6 mW at TT (clean-4: 104.2 mW) | signoff-15 `power` |
 
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
 Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
-- Five mutants of the current draw survive (mutants2, and unchanged on clean-4), so the mutants check fails and stands in the pending list. Two make one row of the data buffer never free (rows 171 and 174), and one ('~seen' stuck at 1) changes which free row is picked. The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large; those two are of the kinds it sets aside when it can.
-- One control mutant survives as well (signoff-5 to signoff-12: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
-- Hold repair at global route keeps a 15 ps margin and puts delay cells at input ports where the hold path is short, some of which drive a long wire. The ECO stage now swaps the driver of any pin within 10 ps of the slew limit one flavour faster (slew-eco-1); on clean-4 it swapped three, and the worst signal slew at SS is 305.8 ps against 320.
+- Four mutants of the current draw survive (signoff-15: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
+- One control mutant survives as well (signoff-5 to signoff-15: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
+- Setup misses by 5.6 ps at SS on one endpoint of clean-5 (signoff-15): queue 3's read data into `bank_arbiter.gen_channel[3].entry_valid`. The arbiter's grant-loop registers arrive 11 to 22 ps before the mean at SS against a plan of 0 ps, the path's logic is in SLVT already, and the ECO stage's swaps stopped there. The tree stage of clean-5 ended at -69.3 ps on the same loop, where the same stage on clean-3's placement ended at +1.5 ps (lead-1); the placement of clean-5 comes from a new synthesis of the changed RTL, and the cause of the difference was not traced.
+- Five to eight scan-enable pins of `row_manager.readers` registers exceed the 320 ps slew limit by up to 18 ps (signoff-15), behind one repair buffer whose wire sets the slew. The ECO stage's slew step now runs up to three rounds of flavour swaps (ef4f547), which gained 1.3 ps there. Hold repair at global route keeps a 15 ps margin and puts delay cells at input ports where the hold path is short, some of which drive a long wire.
 - The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its shift-mode hold step slows the cells of shift hold paths one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
-- The `core_clk` port registers spread 29.2 ps at SS and 35.1 ps at FF from their mean on clean-4 (limit 20), and the skew among unscheduled `core_clk` sinks is 83.1 ps at SS (limit 80). The tree stage's balancing only adds delay and stops after ten rounds, and routing moved single leaves by up to 21 ps against its estimate on clean-3; the latest port registers, under channel 1's gated output clock, have every buffer in SLVT, so a swap after routing cannot make them earlier. A balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes.
-- The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. Six banks arrive 17 to 31 ps earlier than planned at SS on clean-4. Queues 2 and 3 arrive 24 to 35 ps late; a tap of their own (tap-1) did not change that after routing.
-- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root to 10 ps before the `core_clk` mean (lead-1), which took the output hold in shift at FF from -9.3 ps (clean-3) to -2.7 ps (signoff-12), and the ECO stage's shift-mode step closed the rest (+3.5 ps at FF on signoff-14). The ECO stage times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
+- The `core_clk` port registers spread 29.0 ps at SS and 31.7 ps at FF from their mean on clean-5 (limit 20), and the skew among unscheduled `core_clk` sinks, with the derates, is 99.0 ps at SS (limit 80; the mean arrivals spread 66.2 ps). The tree stage's balancing only adds delay and stops after ten rounds, and routing moved single leaves by up to 21 ps against its estimate on clean-3. On clean-5's tree stage the latest sink, `ingress.capture_valid`, sat behind a leaf buffer of 80 ps. A balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes.
+- The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. The eight banks arrive 21 to 35 ps earlier than planned at SS on clean-5, and the bank arbiter's grant-loop registers 16 to 22 ps before the mean against a plan of 0 ps. Queues 2 and 3 are within 8 ps of plan on clean-5 (24 to 35 ps late on clean-4).
+- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root to 10 ps before the `core_clk` mean (lead-1), and the ECO stage's shift-mode step slows cells of shift hold paths where needed; on clean-5 it found none under its 3 ps margin, and sign-off reads +6.1 ps of output hold at FF. The ECO stage times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
+- The testbench's AXI4-Lite checker accepts either outcome at the edge at which a response is taken and at the end of a reset, although the interface specification now fixes both.
 - The flow's result depends on the thread count, so every stage runs at 8 threads. The tree stage of clock-slew-1 gave the same slacks at 4 and 8 threads, and no other stage was compared.
 
 ## Using the repository
@@ -97,7 +99,7 @@ Known weaknesses:
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching to `build/flow/3_place.odb` |
 | `make early` | sign-off's early checks on the placed database |
 | `make final` | clock trees, routing, fill, GDS and hand-off views |
-| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (3 to 4 hours on 15 cores, most of it in global and detailed routing; the stages of clean-4 took about 3 hours with its measurements). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
+| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (3 to 4 hours on 15 cores, most of it in global and detailed routing; the stages of clean-5 took about 3 hours and a half with its measurements). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
 | `make groute-trial` | a global route of the clock-tree database without repair, with setup, hold and clock arrivals under both estimates |
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, each mode's SDC, SS and FF Liberty), and their checks against the final database |
 | `make offset-table OFFSET_RUN=NAME` | the clock offset table of the documents, measured on the final database |
