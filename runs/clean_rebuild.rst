@@ -37,7 +37,9 @@ signoff-15, the run within ``make signoff`` (``--record``, 8 cores, 26 minutes),
     fail slew/func/SS: 5 pins over; worst row_manager.readers[322]$_SDFF_PN0_/SE 0.3238 ns (at most 0.32), row_manager.readers[338]$_SDFF_PN0_/SE 0.3224 ns (at most 0.32)
     fail slew/func/FF: 8 pins over; worst row_manager.readers[322]$_SDFF_PN0_/SE 0.3381 ns (at most 0.32), row_manager.readers[338]$_SDFF_PN0_/SE 0.3366 ns (at most 0.32)
 
-Both misses were added to the pending list after signoff-15. signoff-16, the same configuration on the same build with that list (6 cores, not recorded), ends SIGNOFF_16_VERDICT.
+Both misses were added to the pending list after signoff-15. signoff-16, the same configuration on the same build with that list (6 cores, not recorded), ends::
+
+    SIGNOFF OPEN rxl_top (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: clean-5 against clean-4
    :header-rows: 1
@@ -121,7 +123,7 @@ The insertion delay now counts late arrivals, and the skew is the late arrival a
      - 153.8 / 153.4 ps
      - 116.5 / 113.2 ps at ``core_clk`` leaf buffers
 
-The scan shift simulation of the final netlist passed (all 16 chains shift 200 bits; the sampling flops of the reset synchronizers are on chains, none at an end), and so did the four-state reset simulation (389 cycles, no unknown control output). ``make signoff`` ended ``signoff: failed: sign-off measurements``, since sign-off failed and the skew, the port-register spread and the offsets miss their limits. ``signoff run --early`` on clean-5's placed database passed its four checks.
+The scan shift simulation of the final netlist passed (all 16 chains shift 200 bits; the sampling flops of the reset synchronizers are on chains, none at an end), and so did the four-state reset simulation (389 cycles, no unknown control output). ``make signoff`` ended ``signoff: failed: sign-off measurements``, since sign-off failed and the skew, the port-register spread and the offsets miss their limits. ``signoff run --early`` on clean-5's placed database passed its four checks. ``make check-views CHECK_THREADS=3`` on clean-5's views: the layout, abstract and netlist agree with the database, and the functional constraints read alone give every port slack within 2 ps of flat timing at SS and FF (worst setup -5.59 ps at SS, hold +4.55 ps at FF). The timing models fail as on clean-4 (1,282 port slacks more than 10 ps off at SS, 867 at FF), and the shift constraints read alone give +9.1 ps of hold at FF.
 
 clean-4
 -------

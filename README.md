@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-5](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending`: setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending` (signoff-16, the same build read with that list, ends `SIGNOFF OPEN` with 26 passed): setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
