@@ -104,7 +104,7 @@ Known weaknesses:
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, each mode's SDC, SS and FF Liberty), and their checks against the final database |
 | `make offset-table OFFSET_RUN=NAME` | the clock offset table of the documents, measured on the final database |
 | `make test-measure-broken`, `make test-scan-broken`, `make test-views-broken` | the project's measurements, the scan shift simulation and the view checks on broken inputs, each of which must fail |
-| `.ci/run` | what CI runs: sign-off's lock, design, bench, mutants and coverage checks beside the flow through placement, then the four-state reset check, the early checks and the floorplan check (about 12 minutes on 15 cores) |
+| `.ci/run` | what CI runs: sign-off's lock, design, bench, mutants and coverage checks beside the flow through placement, then the four-state reset check, the early checks and the floorplan check (about 17 minutes on 15 cores) |
 
 The tools are those of this machine: the `signoff` command, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7 platform. `signoff` is the project's sign-off, and only its `SIGNOFF PASS` verdict signs the block off. `build/` holds every result and is never committed.
 
