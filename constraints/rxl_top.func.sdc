@@ -79,8 +79,8 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # Register reset
 # The port is asynchronous. The two synchronizers take it within one cfg_clk cycle, one to
-# reset the registers at an edge and one to drop the AXI4-Lite ready and valid outputs at
-# once, so it has no hold relation to any clock.
+# reset the readies and then the registers at an edge and one to drop the AXI4-Lite valid
+# outputs at once, so it has no hold relation to any clock.
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 1882.353 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]

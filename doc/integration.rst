@@ -93,7 +93,7 @@ Resets
      - 4 ``cfg_clk`` cycles
      - 1882.353 ps, met with 1415.4 ps of slack at SS
 
-Both resets are asynchronous and active low. Assert them at any time, with the clock running, and hold each low for at least its minimum length, because the assertion and the release are synchronized by two flip-flops in its own domain and the pipeline behind them must clear. Each domain takes its reset values at the third edge of its clock at which the pin is sampled low (interface specification, Clocks and resets). Only the AXI4-Lite ready and valid outputs drop at the assertion itself. The pass-through has no reset. With ``test_mode`` high the synchronizers pass the reset pins straight through, so the tester then controls reset directly.
+Both resets are asynchronous and active low. Assert them at any time, with the clock running, and hold each low for at least its minimum length, because the assertion and the release are synchronized by two flip-flops in its own domain and the pipeline behind them must clear. The ``core_clk`` domain takes its reset values at the third edge of its clock at which the pin is sampled low; in the ``cfg_clk`` domain the AXI4-Lite ready outputs fall at the third edge and the other registers reset at the fourth (interface specification, Clocks and resets). Only the AXI4-Lite valid outputs drop at the assertion itself. The pass-through has no reset. With ``test_mode`` high the synchronizers pass the reset pins straight through, so the tester then controls reset directly.
 
 Port budgets
 ------------

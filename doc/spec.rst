@@ -193,7 +193,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous: a ``cfg_clk`` register launches on every second ``core_clk`` edge and is captured one ``core_clk`` period later at the latest. Nothing crosses between ``noc_clk`` and the other clocks.
 
-Each of ``core_rst_n`` and ``cfg_rst_n`` is sampled by a two-flop synchronizer without reset in its own domain, for the assertion and the release alike. All other flip-flops use synchronous reset from it, because no ASAP7 scan flip-flop has an asynchronous reset, so a domain takes its reset values at one edge and the other domain, which reads its limits, enables, counters and status, never sees them part reset. A second ``cfg_clk`` synchronizer, with asynchronous clear, takes the AXI4-Lite ready and valid outputs low at the assertion. In scan test (``test_mode`` = 1) the synchronizers pass the reset port straight through, so the tester controls reset directly. The pass-through has no reset.
+Each of ``core_rst_n`` and ``cfg_rst_n`` is sampled by a two-flop synchronizer without reset in its own domain, for the assertion and the release alike. All other flip-flops use synchronous reset from it, because no ASAP7 scan flip-flop has an asynchronous reset, so a domain takes its reset values at one edge and the other domain, which reads its limits, enables, counters and status, never sees them part reset. In the ``cfg_clk`` domain a third flop follows the synchronizer: the two AXI4-Lite ready registers reset from the synchronizer's output and every other register from the third flop, one edge later, and a ready is raised only where the synchronizer's output is high, so every handshake that the ports show is taken at its edge and the slave takes none that they do not show. A second ``cfg_clk`` synchronizer, with asynchronous clear, takes the AXI4-Lite valid outputs low at the assertion. In scan test (``test_mode`` = 1) the synchronizers pass the reset port straight through, so the tester controls reset directly. The pass-through has no reset.
 
 There are two modes. ``func`` runs the three functional clocks with ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and clocks every flip-flop from ``scan_clk``, which the tester drives on the three clock ports. Each of the 16 chains stays within one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The tester resets the block with ``test_mode`` high before the first shift and holds ``core_rst_n`` and ``cfg_rst_n`` released through every shift, because an assertion would clear the chains. It ignores the functional outputs while it shifts.
 

@@ -5,6 +5,7 @@
 module rxl_cfg_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_ready_rst_n,
   input  logic        cfg_output_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -114,9 +115,16 @@ module rxl_cfg_regs (
   assign write_word = axi_awaddr[11:2];
   assign read_word = axi_araddr[11:2];
 
-  // Two forms of the reset: cfg_rst_n acts at one cfg_clk edge and resets every register, since
-  // the core domain reads the limits, the enables and the clear requests; cfg_output_rst_n drops
-  // at the assertion and only takes the ready and valid outputs low at once.
+  // Three forms of the reset, each taken from the cfg_rst_n port at a cfg_clk edge or at its
+  // assertion:
+  // - cfg_ready_rst_n clears the two ready registers at the third edge at which the port is sampled
+  //   low, and the readies are only raised where it is high at the next edge as well;
+  // - cfg_rst_n resets every other register one edge later, so a transfer whose handshake the ports
+  //   show is taken at its edge, and the limits, enables and clear requests that the core domain
+  //   reads change only at a cfg_clk edge;
+  // - cfg_output_rst_n drops at the assertion and only takes the valid outputs low at once.
+  // A ready is high only in a cycle that ends at an edge at which cfg_rst_n is high, so the
+  // acceptance below is exactly the handshake that the ports show.
 
   // accept one write and one read at a time
   assign write_accept = cfg_rst_n && write_ready && axi_awvalid && axi_wvalid;
@@ -126,7 +134,7 @@ module rxl_cfg_regs (
   // A ready that answered its valid in the same cycle missed the port budgets on both sides
   // after routing, so the ready outputs are registered as AXI4-Lite permits.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_ready_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
@@ -135,9 +143,11 @@ module rxl_cfg_regs (
     end
   end
 
-  assign axi_awready = write_ready && cfg_output_rst_n;
-  assign axi_wready = write_ready && cfg_output_rst_n;
-  assign axi_arready = read_ready && cfg_output_rst_n;
+  // The readies are register outputs: a ready that dropped at the assertion could hide a
+  // handshake that the slave takes at the next edge.
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+  assign axi_arready = read_ready;
 
   // Drop the valid outputs as soon as the reset is asserted, because no response may be given during reset.
   assign axi_bvalid = write_response_valid && cfg_output_rst_n;

@@ -81,6 +81,7 @@ module rxl_top #(
   logic                core_reset_n;
   logic                cfg_reset_n;
   logic                cfg_output_reset_n;
+  logic                cfg_ready_reset_n;
 
   // ingress
   logic [1023:0]       capture_data;
@@ -161,14 +162,15 @@ module rxl_top #(
   logic [27:0]         channel_limit;
   logic [7:0]          pool_limit;
 
-  // The core domain resets at one core_clk edge. Only the AXI4-Lite ready and valid outputs
-  // drop at once.
+  // Each domain resets at one edge of its clock. In the cfg_clk domain the AXI4-Lite ready
+  // outputs fall one edge before the other registers reset, and only the valid outputs drop at once.
   rxl_reset_sync core_reset_sync (
     .clk         (core_clk),
     .test_mode   (test_mode),
     .rst_n_async (core_rst_n),
     .rst_n       (),
-    .rst_n_sync  (core_reset_n)
+    .rst_n_sync  (core_reset_n),
+    .rst_n_late  ()
   );
 
   rxl_reset_sync cfg_reset_sync (
@@ -176,7 +178,8 @@ module rxl_top #(
     .test_mode   (test_mode),
     .rst_n_async (cfg_rst_n),
     .rst_n       (cfg_output_reset_n),
-    .rst_n_sync  (cfg_reset_n)
+    .rst_n_sync  (cfg_ready_reset_n),
+    .rst_n_late  (cfg_reset_n)
   );
 
   rxl_ingress ingress (
@@ -396,6 +399,7 @@ module rxl_top #(
   rxl_cfg_regs cfg_regs (
     .cfg_clk           (cfg_clk),
     .cfg_rst_n         (cfg_reset_n),
+    .cfg_ready_rst_n   (cfg_ready_reset_n),
     .cfg_output_rst_n  (cfg_output_reset_n),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),

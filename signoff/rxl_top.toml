@@ -57,7 +57,7 @@ reason = "responses are OKAY or SLVERR only, the identification word has these u
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports; each domain samples its port in a two-flop synchronizer without reset, so that every register takes the assertion and the release at one edge, and cfg_clk's second synchronizer clears asynchronously only to drop the AXI4-Lite ready and valid outputs at once"
+reason = "asynchronous reset ports; each domain samples its port in a two-flop synchronizer without reset, so that every register takes the assertion and the release at one edge, cfg_clk's readies fall one edge before its other registers reset, and cfg_clk's second synchronizer clears asynchronously only to drop the AXI4-Lite valid outputs at once"
 
 # channel ready inputs, north edge, agreed with the consumers
 [[timing.port]]
