@@ -42,17 +42,20 @@ if {$step eq "global"} {
   }
 
   # Repair on the global routes
-  # Slew keeps a fifth of its limit: routed in detail, clean-1 had 866 pins over the slow
-  # limit where its global routes showed almost none. On groute-8 the margin took 151 buffers
-  # in 95 nets, with no change to setup or hold (slew-margin-1).
+  # Slew keeps 30% of its limit: routed in detail, clean-1 had 866 pins over the slow limit
+  # where its global routes showed almost none, and on clean-5 the scan-enable pins of
+  # row_manager.readers read 247.8 ps on the global routes and 323.8 ps routed, 1.31 times as
+  # much. At 224 ps that ratio stays under the 320 ps limit.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20
+  repair_design -slew_margin 30
   global_route -start_incremental
   join_fences
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10 -skip_last_gasp
+  # Setup keeps 25 ps: clean-5 lost 23 ps from its global routes (+10.3 ps) to the routed
+  # wires (-12.7 ps) on the bank arbiter's grant loop.
+  repair_timing -setup -setup_margin 25 -skip_last_gasp
   # Hold keeps 15 ps: with 5 ps, routing in detail turned -6.4 ps at global route into -11.8 ps
   # with 155.7 ps of negative slack over many endpoints (route-4). 15 ps took groute-8's hold
   # from -8.1 to +9.0 ps with 1,342 more buffers and no loss of setup (hold-margin-1).
@@ -69,8 +72,8 @@ if {$step eq "global"} {
   # voltage, and slew repair then took noc_clk from +20.9 to +67.9 ps with 61 buffers, both
   # with hold unchanged (hold-setup-1).
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20
-  repair_timing -setup -setup_margin 10 -skip_last_gasp
+  repair_design -slew_margin 30
+  repair_timing -setup -setup_margin 25 -skip_last_gasp
   global_route -start_incremental
   join_fences
   detailed_placement
