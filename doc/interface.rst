@@ -30,7 +30,7 @@ Clocks and resets
      - in
      - Asynchronous, active low. Resets the ``cfg_clk`` domain.
 
-Each reset may be asserted at any time, without regard to the clock. Its assertion and its release are synchronized by two flip-flops in its own domain. In the ``core_clk`` domain every register takes its reset value at the third rising edge of its clock at which the port is sampled low, all at that one edge. In the ``cfg_clk`` domain the AXI4-Lite ready outputs fall at the third edge at which ``cfg_rst_n`` is sampled low, and every other register takes its reset value one edge later, at the fourth, all at that one edge. The logic leaves reset at the third rising edge at which the port is sampled high. That edge is called the end of the reset below. Only the valid outputs of the AXI4-Lite port (``axi_bvalid`` and ``axi_rvalid``) drop at the assertion itself.
+Each reset may be asserted at any time, without regard to the clock. Its assertion and its release are synchronized by two flip-flops in its own domain. In the ``core_clk`` domain every register takes its reset value at the third rising edge of its clock at which the port is sampled low, all at that one edge. The ``cfg_clk`` domain resets one edge later, at the fourth, after its ready outputs have fallen (see ``cfg_rst_n`` below). The logic leaves reset at the third rising edge at which the port is sampled high. That edge is called the end of the reset below.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -51,7 +51,7 @@ A reset of one domain alone does the following.
 * ``cfg_rst_n``: the AXI4-Lite ready outputs are registered and fall at the third ``cfg_clk`` edge at which the port is sampled low; the valid outputs fall at the assertion. Every other register returns to its reset value at the fourth edge at which the port is sampled low. The credit limits and the channel enables take their reset values together at that edge, as if a write of them were accepted there. A ready output is high only in a cycle that ends at an edge at which the slave takes a transfer, so a write or read whose handshake the ports show, at the third edge or before, is taken at its edge and takes effect there (a counter clear clears the counter; a write of ``CTRL`` or a limit holds until the fourth edge), and a transfer without a handshake at the ports has no effect. The response of a transfer taken after the assertion is never presented: it is abandoned, as is any response waiting at the assertion. The ready outputs stay low from the third edge, and the valid outputs from the assertion, until the end of the reset. Traffic through the ``core_clk`` domain goes on, and the error counters keep their values.
 * The pass-through has no reset. Its registers carry whatever the fabric drives, including the fabric's own reset values, to the outputs two ``noc_clk`` edges later.
 
-No port accepts a transfer while the logic behind it is in reset: ``phy_valid`` is ignored while ``tx_link_ready`` is low, and the AXI4-Lite ready outputs are low from the third ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low.
+No port accepts a transfer while the logic behind it is in reset: ``phy_valid`` is ignored while ``tx_link_ready`` is low, and the AXI4-Lite port takes no transfer after its ready outputs have fallen.
 
 Link restart
 ------------

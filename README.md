@@ -32,10 +32,11 @@ The integration notes (`doc/integration.rst`) give the clocks, resets, port budg
 
 ## RTL freeze
 
-The RTL and the macro models were frozen at commit 450da4a. Two RTL changes have been made since, each with a report or a failing test as its reason:
+The RTL and the macro models were frozen at commit 450da4a. Three RTL changes have been made since, each with a report or a failing test as its reason:
 
 - The AXI4-Lite ready outputs are registered (e13a244), because the write ready answered `axi_awvalid` in the same cycle and missed the port budgets after routing (output setup -73.5 ps on route-1).
 - A disabled channel holds no urgent mark, and both resets act at one clock edge (068f15b). The bank arbiter kept the marks of disabled channels, which then ranked ahead of an idle channel's first slot once they were enabled again (L = 10 in the conflict run's new cases on 8406ea4). The reset synchronizers cleared both stages asynchronously, so a reset reached the synchronous resets at any phase, and the core domain could read the limits and enables part reset. Each domain now samples its reset port in a two-flop synchronizer without reset.
+- The AXI4-Lite readies are plain register outputs that fall at the third `cfg_clk` edge at which `cfg_rst_n` is sampled low, and every other `cfg_clk` register resets one edge later (cf77686). The readies used to drop at the assertion while the slave went on taking transfers for two edges, so a counter clear or a `CTRL` or limit write that the ports never showed as accepted took effect. A ready is now raised only where the next edge takes the transfer.
 
 From here on, an RTL change needs a reason from a report, a review or a failing test. The die is 213.462 x 171.180 um and the core 211.302 x 169.020 um. CI runs coverage and mutants on every landing.
 
