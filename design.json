@@ -70,7 +70,7 @@
       "+test=conflict +seed=7",
       "+test=registers +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_cfg +seed=10",
+      "+test=reset_cfg,reset_transfer +seed=10",
       "+test=reset_min +seed=11 +verilator+rand+reset+2",
       "+test=random +seed=12"
     ]

@@ -72,6 +72,8 @@ module rxl_tb;
 
   // run settings
   string test_name = "workload";
+  string test_list[$];
+  longint test_start_edge = 0;
   int seed = 1;
   real period_ns = 0.941176;
   int max_errors = 5;
@@ -238,6 +240,10 @@ module rxl_tb;
     $display("[%0d] %s", core_edge, message);
   endfunction
 
+  function automatic string choose_text(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
 
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -311,10 +317,12 @@ module rxl_tb;
   bit core_in_reset = 1'b0;
   int cfg_low_count = 0;
   int cfg_high_count = 0;
+  longint cfg_ready_core_edge = -100;
   longint cfg_reset_edge = -100;
   longint cfg_reset_core_edge = -100;
   bit cfg_checks_on = 1'b0;
   bit cfg_in_reset = 1'b1;
+  bit cfg_readies_off = 1'b0;
   bit cfg_held = 1'b0;
   longint noc_report_edge = 3;
 
@@ -1415,6 +1423,7 @@ module rxl_tb;
   bit [31:0] read_previous_data = '0;
   bit [11:0] axi_araddr_held = '0;
   longint write_accept_core_edge = 0;
+  longint read_accept_core_edge = 0;
 
   function automatic bit register_mapped(bit [11:0] address);
     case ({address[11:2], 2'b00})
@@ -1455,11 +1464,6 @@ module rxl_tb;
     endcase
   endfunction
 
-  function automatic void check_axi_quiet();
-    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
-      fail("AXI4-Lite ready or valid output high during the cfg reset");
-  endfunction
-
   // readies that the slave may show at the next edge
   localparam int RULE_NONE = 0;
   localparam int RULE_DUE = 1;
@@ -1469,6 +1473,10 @@ module rxl_tb;
   int read_ready_rule = RULE_NONE;
   longint write_ready_checks = 0;
   longint read_ready_checks = 0;
+  bit write_dropped = 1'b0;
+  bit read_dropped = 1'b0;
+  longint reset_writes = 0;
+  longint reset_reads = 0;
 
   // Allow either outcome when the response leaves at the edge that samples the valid inputs, or at the
   // end of the reset. The specification does not say whether a response is still waiting at that edge.
@@ -1482,13 +1490,86 @@ module rxl_tb;
     return RULE_DUE;
   endfunction
 
+  // Allow either outcome while a response that the assertion abandoned, or a transfer taken after it, may
+  // still count as waiting. The specification leaves that open.
+  function automatic int reset_ready_rule(bit valid, bit ready, bit dropped);
+    if (!valid || ready)
+      return RULE_NONE;
+    return dropped ? RULE_EITHER : RULE_DUE;
+  endfunction
+
   function automatic void check_ready_rule(string names, int rule, bit ready, bit valid);
     if (ready && rule == RULE_NONE)
       fail($sformatf("%s high without its valid inputs at the previous edge, with the readies low and no response waiting", names));
     if (!ready && rule == RULE_DUE)
       fail($sformatf("%s not raised at the edge after its valid inputs were sampled with no response waiting", names));
-    if (ready && !valid)
+    if (ready && !valid && !cfg_in_reset)
       fail($sformatf("testbench master withdrew its valid inputs before %s", names));
+  endfunction
+
+  // compare the responses on the port just before an assertion abandons them
+  function automatic void check_presented_responses();
+    if (!cfg_checks_on || cfg_in_reset)
+      return;
+    if (write_outstanding && axi_bvalid !== 1'b1)
+      fail("write response not presented when cfg_rst_n was asserted");
+    else if (!write_outstanding && axi_bvalid !== 1'b0)
+      fail("bvalid without an accepted write when cfg_rst_n was asserted");
+    else if (write_outstanding && axi_bresp !== write_expected_response)
+      fail($sformatf("bresp %b when cfg_rst_n was asserted, expected %b", axi_bresp, write_expected_response));
+    if (read_outstanding && axi_rvalid !== 1'b1)
+      fail("read response not presented when cfg_rst_n was asserted");
+    else if (!read_outstanding && axi_rvalid !== 1'b0)
+      fail("rvalid without an accepted read when cfg_rst_n was asserted");
+    else if (read_outstanding && (axi_rresp !== read_expected_response || read_exact && axi_rdata !== read_expected_data))
+      fail($sformatf("read of %h answered %b %h when cfg_rst_n was asserted, expected %b %h", axi_araddr_held, axi_rresp, axi_rdata,
+                     read_expected_response, read_expected_data));
+  endfunction
+
+  // Take every handshake that the ports show up to the third low sample, as the slave does. Its write
+  // takes effect, and no response is presented.
+  function automatic void cfg_reset_sample(bit third_low);
+    bit write_ready;
+    bit read_ready;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      fail($sformatf("bvalid, rvalid %b%b at a cfg_clk edge during the cfg reset", axi_bvalid, axi_rvalid));
+    if (axi_awready !== axi_wready)
+      fail("awready and wready differ during the cfg reset");
+    write_ready = axi_awready === 1'b1 && axi_wready === 1'b1;
+    read_ready = axi_arready === 1'b1;
+    if (cfg_readies_off) begin
+      if (write_ready || read_ready)
+        fail($sformatf("awready, wready, arready %b%b%b after the third cfg_clk edge at which cfg_rst_n was sampled low",
+                       axi_awready, axi_wready, axi_arready));
+      return;
+    end
+
+    // readies and handshakes before the readies fall
+    check_ready_rule("awready and wready", write_ready_rule, write_ready, axi_awvalid && axi_wvalid);
+    check_ready_rule("arready", read_ready_rule, read_ready, axi_arvalid);
+    if (read_ready && axi_arvalid) begin
+      read_accept_edge = cfg_edge;
+      read_accept_core_edge = core_edge;
+      read_dropped = 1'b1;
+      reset_reads++;
+    end
+    if (write_ready && axi_awvalid && axi_wvalid) begin
+      write_accept_edge = cfg_edge;
+      write_accept_core_edge = core_edge;
+      write_dropped = 1'b1;
+      reset_writes++;
+      apply_write(axi_awaddr, axi_wdata, axi_wstrb);
+    end
+    if (third_low) begin
+      cfg_readies_off = 1'b1;
+      write_ready_rule = RULE_NONE;
+      read_ready_rule = RULE_NONE;
+    end else begin
+      write_ready_rule = reset_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_dropped);
+      read_ready_rule = reset_ready_rule(axi_arvalid, read_ready, read_dropped);
+    end
   endfunction
 
   function automatic void cfg_sample();
@@ -1502,17 +1583,27 @@ module rxl_tb;
     bit write_ready;
     bit read_ready;
     bit reset_ending;
+    bit third_low;
     bit [31:0] value;
     bit exact;
 
-    // follow the reset port, whose third low sample resets the registers
+    // follow the reset port: readies at the third low sample, the other registers at the fourth
     reset_ending = 1'b0;
+    third_low = 1'b0;
     if (!cfg_rst_n) begin
       cfg_high_count = 0;
-      cfg_in_reset = 1'b1;
-      if (cfg_low_count < 3)
+      if (!cfg_in_reset) begin
+        cfg_in_reset = 1'b1;
+        write_dropped = write_outstanding;
+        read_dropped = read_outstanding;
+      end
+      if (cfg_low_count < 4)
         cfg_low_count++;
-      if (cfg_low_count == 3 && !cfg_held) begin
+      if (cfg_low_count == 3 && !cfg_readies_off) begin
+        third_low = 1'b1;
+        cfg_ready_core_edge = core_edge;
+      end
+      if (cfg_low_count == 4 && !cfg_held) begin
         cfg_held = 1'b1;
         cfg_reset_edge = cfg_edge;
         cfg_reset_core_edge = core_edge;
@@ -1524,21 +1615,23 @@ module rxl_tb;
         cfg_high_count++;
         if (cfg_high_count == 3) begin
           cfg_in_reset = 1'b0;
+          cfg_readies_off = 1'b0;
           cfg_held = 1'b0;
+          write_dropped = 1'b0;
+          read_dropped = 1'b0;
           reset_ending = 1'b1;
         end
       end
     end
     if (!cfg_checks_on && cfg_reset_edge >= 0)
       cfg_checks_on = 1'b1;
-    if (!cfg_checks_on)
+    if (!cfg_checks_on) begin
+      if (third_low)
+        cfg_readies_off = 1'b1;
       return;
+    end
     if (cfg_in_reset) begin
-      write_outstanding = 1'b0;
-      read_outstanding = 1'b0;
-      write_ready_rule = RULE_NONE;
-      read_ready_rule = RULE_NONE;
-      check_axi_quiet();
+      cfg_reset_sample(third_low);
       return;
     end
 
@@ -1596,6 +1689,7 @@ module rxl_tb;
         read_ready_checks++;
       read_outstanding = 1'b1;
       read_accept_edge = cfg_edge;
+      read_accept_core_edge = core_edge;
       read_expected_data = register_value(axi_araddr, exact);
       read_exact = exact;
       read_expected_response = register_mapped(axi_araddr) ? 2'b00 : 2'b10;
@@ -1620,6 +1714,18 @@ module rxl_tb;
 
   always @(posedge cfg_clk) begin : cfg_monitor
     cfg_sample();
+  end
+
+  // responses and readies between edges during the cfg reset
+  always @(posedge axi_bvalid or posedge axi_rvalid) begin : response_monitor
+    if (cfg_checks_on && (!cfg_rst_n || cfg_in_reset))
+      fail($sformatf("bvalid, rvalid rose to %b%b during the cfg reset", axi_bvalid, axi_rvalid));
+  end
+
+  always @(posedge axi_awready or posedge axi_wready or posedge axi_arready) begin : ready_monitor
+    if (cfg_checks_on && cfg_in_reset && cfg_readies_off)
+      fail($sformatf("awready, wready, arready rose to %b%b%b after the third cfg_clk edge at which cfg_rst_n was sampled low",
+                     axi_awready, axi_wready, axi_arready));
   end
 
   // pass-through
@@ -1654,6 +1760,7 @@ module rxl_tb;
   // AXI4-Lite master
 
   bit axi_abandoned = 1'b0;
+  bit axi_keep_valid = 1'b0;
 
   task automatic axi_drive_point(bit immediate);
     if (!immediate)
@@ -1661,9 +1768,52 @@ module rxl_tb;
     @(negedge core_clk);
   endtask
 
-  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response, input bit immediate = 1'b0);
+  // Wait for an edge at which the slave shows the handshake. A master that is reset with the slave drops
+  // its valid inputs after the first edge at which it samples cfg_rst_n low, and one that keeps them
+  // waits through the reset.
+  task automatic axi_wait_ready(bit write, output bit taken);
     int edges;
+    edges = 0;
+    taken = 1'b0;
+    forever begin
+      @(posedge cfg_clk);
+      if (write ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1) begin
+        taken = 1'b1;
+        return;
+      end
+      if (!cfg_rst_n && !axi_keep_valid)
+        return;
+      if (!cfg_in_reset)
+        edges++;
+      if (edges > 64) begin
+        fail($sformatf("%s of %h never accepted", choose_text(write, "write", "read"), write ? axi_awaddr : axi_araddr));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the response, which a cfg reset abandons.
+  task automatic axi_wait_response(bit write, output bit answered);
+    int edges;
+    edges = 0;
+    answered = 1'b0;
+    while (edges < 64) begin
+      @(posedge cfg_clk);
+      if (write ? axi_bvalid === 1'b1 && axi_bready === 1'b1 : axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        answered = 1'b1;
+        return;
+      end
+      if (!cfg_rst_n || cfg_in_reset)
+        return;
+      edges++;
+    end
+    fail($sformatf("no response to the %s of %h", choose_text(write, "write", "read"), write ? axi_awaddr : axi_araddr));
+  endtask
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response, input bit immediate = 1'b0);
+    bit done;
     axi_abandoned = 1'b0;
+    response = 2'b11;
     axi_drive_point(immediate);
     axi_awaddr = address;
     axi_awprot = 3'(random_below(8));
@@ -1672,78 +1822,40 @@ module rxl_tb;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
     axi_bready = 1'b1;
-    edges = 0;
-    do begin
-      @(posedge cfg_clk);
-      edges++;
-      if (!cfg_rst_n || edges > 64) begin
-        if (cfg_rst_n)
-          fail($sformatf("write to %h never accepted", address));
-        axi_awvalid = 1'b0;
-        axi_wvalid = 1'b0;
-        axi_abandoned = 1'b1;
-        response = 2'b11;
-        return;
-      end
-    end while (!(axi_awready === 1'b1 && axi_wready === 1'b1));
+    axi_wait_ready(1'b1, done);
     @(negedge core_clk);
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_wdata = 32'(random64());
-    edges = 0;
-    do begin
-      @(posedge cfg_clk);
-      edges++;
-      if (!cfg_rst_n || edges > 64) begin
-        if (cfg_rst_n)
-          fail($sformatf("no response to the write to %h", address));
-        axi_abandoned = 1'b1;
-        response = 2'b11;
-        return;
-      end
-    end while (!(axi_bvalid === 1'b1 && axi_bready === 1'b1));
-    response = axi_bresp;
+    if (done)
+      axi_wait_response(1'b1, done);
+    if (done)
+      response = axi_bresp;
+    else
+      axi_abandoned = 1'b1;
   endtask
 
   task automatic axi_read(bit [11:0] address, output bit [31:0] data, output bit [1:0] response, input bit immediate = 1'b0);
-    int edges;
+    bit done;
     axi_abandoned = 1'b0;
+    data = '0;
+    response = 2'b11;
     axi_drive_point(immediate);
     axi_araddr = address;
     axi_arprot = 3'(random_below(8));
     axi_arvalid = 1'b1;
     axi_rready = 1'b1;
-    edges = 0;
-    do begin
-      @(posedge cfg_clk);
-      edges++;
-      if (!cfg_rst_n || edges > 64) begin
-        if (cfg_rst_n)
-          fail($sformatf("read of %h never accepted", address));
-        axi_arvalid = 1'b0;
-        axi_abandoned = 1'b1;
-        data = '0;
-        response = 2'b11;
-        return;
-      end
-    end while (axi_arready !== 1'b1);
+    axi_wait_ready(1'b0, done);
     @(negedge core_clk);
     axi_arvalid = 1'b0;
-    edges = 0;
-    do begin
-      @(posedge cfg_clk);
-      edges++;
-      if (!cfg_rst_n || edges > 64) begin
-        if (cfg_rst_n)
-          fail($sformatf("no response to the read of %h", address));
-        axi_abandoned = 1'b1;
-        data = '0;
-        response = 2'b11;
-        return;
-      end
-    end while (!(axi_rvalid === 1'b1 && axi_rready === 1'b1));
-    data = axi_rdata;
-    response = axi_rresp;
+    if (done)
+      axi_wait_response(1'b0, done);
+    if (done) begin
+      data = axi_rdata;
+      response = axi_rresp;
+    end else begin
+      axi_abandoned = 1'b1;
+    end
   endtask
 
   task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
@@ -1855,8 +1967,8 @@ module rxl_tb;
   function automatic real assert_delay(int cycles);
     real delay;
     case (random_below(4))
-      0: delay = 0.001 + 0.019 * random_fraction();
-      1: delay = cycles * period_ns - 0.001 - 0.019 * random_fraction();
+      0: delay = 0.002 + 0.018 * random_fraction();
+      1: delay = cycles * period_ns - 0.002 - 0.018 * random_fraction();
       default: delay = cycles * period_ns * (0.02 + 0.96 * random_fraction());
     endcase
     if (cycles == 2 && delay > period_ns - 0.002 && delay < period_ns + 0.002)
@@ -1866,19 +1978,22 @@ module rxl_tb;
 
   longint axi_drop_checks = 0;
   longint axi_drop_high = 0;
+  longint axi_ready_high = 0;
 
-  // check that the AXI4-Lite readies and valids fall with the assertion itself
+  // check that the AXI4-Lite valid outputs fall with the assertion itself
   task automatic assert_cfg_port();
-    bit [4:0] outputs;
-    outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};
+    bit [1:0] valids;
+    check_presented_responses();
+    valids = {axi_bvalid, axi_rvalid};
+    axi_drop_checks++;
+    if (valids != 2'b0)
+      axi_drop_high++;
+    if (axi_awready === 1'b1 || axi_arready === 1'b1)
+      axi_ready_high++;
     cfg_rst_n = 1'b0;
     #(0.001ns);
-    axi_drop_checks++;
-    if (outputs != 5'b0)
-      axi_drop_high++;
-    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
-      fail($sformatf("AXI4-Lite awready, wready, arready, bvalid, rvalid %b 1 ps after cfg_rst_n was asserted (%b before)",
-                     {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}, outputs));
+    if ({axi_bvalid, axi_rvalid} !== 2'b0)
+      fail($sformatf("AXI4-Lite bvalid, rvalid %b 1 ps after cfg_rst_n was asserted (%b before)", {axi_bvalid, axi_rvalid}, valids));
   endtask
 
   // assert core_rst_n between two edges and release it the same distance from an edge
@@ -1969,17 +2084,24 @@ module rxl_tb;
     note($sformatf("%0d beats moved, %0d of them held and %0d from corrected copies", beats_moved, held_moved, fec_moved));
     note($sformatf("cycles without a beat while one had waited 12 cycles: %0d %0d %0d %0d", stall_cycles[0], stall_cycles[1],
                    stall_cycles[2], stall_cycles[3]));
-    if (latency_checks != 0) begin
+    if (latency_checks != 0)
       note($sformatf("%0d idle-channel latencies checked (%0d %0d %0d %0d per channel, %0d after a held message, %0d from an empty block), worst %0d",
                      latency_checks, latency_by_channel[0], latency_by_channel[1], latency_by_channel[2], latency_by_channel[3],
                      held_latency_checks, empty_latency_checks, latency_worst));
-      $display("FIGURE latency_cycles %0d", latency_worst);
-    end
     note($sformatf("%0d writes and %0d reads accepted at the edge after their readies were raised", write_ready_checks,
                    read_ready_checks));
     if (axi_drop_checks != 0)
-      note($sformatf("%0d cfg_rst_n assertions checked for the AXI4-Lite outputs, %0d of them with an output high", axi_drop_checks,
-                     axi_drop_high));
+      note($sformatf("%0d cfg_rst_n assertions checked for the AXI4-Lite outputs, %0d of them with a response and %0d with a ready high",
+                     axi_drop_checks, axi_drop_high, axi_ready_high));
+    if (reset_writes + reset_reads != 0)
+      note($sformatf("%0d writes and %0d reads taken during a cfg reset, before the readies fell", reset_writes, reset_reads));
+    note($sformatf("test %s done with %0d errors so far", test_name, error_count));
+    if (test_list.size() != 0)
+      return;
+
+    // end the run after its last test
+    if (latency_checks != 0)
+      $display("FIGURE latency_cycles %0d", latency_worst);
     $display("FIGURE cycles %0d", core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -3367,7 +3489,7 @@ module rxl_tb;
 
     // enable req and wrh again
     if (by_reset) begin
-      while (core_edge < change_edge - 6)
+      while (core_edge < change_edge - 8)
         @(posedge core_clk);
       #(assert_delay(2) * 1ns);
       assert_cfg_port();
@@ -3799,10 +3921,10 @@ module rxl_tb;
                      last_grant[4]));
   endtask
 
-  // present one transfer so that its readies are high between cfg_clk edges change_edge - 6 and
-  // change_edge - 4, with the response of the other kind of transfer held
+  // present one transfer so that its readies are high between cfg_clk edges change_edge - 8 and
+  // change_edge - 6, with the response of the other kind of transfer held
   task automatic axi_busy_before(longint change_edge, bit write_ready);
-    while (core_edge < change_edge - 20)
+    while (core_edge < change_edge - 22)
       @(posedge core_clk);
     @(negedge core_clk);
     if (write_ready) begin
@@ -3824,7 +3946,7 @@ module rxl_tb;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
     end
-    while (core_edge < change_edge - 7)
+    while (core_edge < change_edge - 9)
       @(posedge core_clk);
     @(negedge core_clk);
     if (write_ready) begin
@@ -3854,7 +3976,7 @@ module rxl_tb;
   endfunction
 
   // Change the limits and the enable from the stalled state, by writes (reference) or by a cfg reset
-  // asserted phase_ns after cfg_clk edge change_edge - 6, and find each change at the ports.
+  // asserted phase_ns after cfg_clk edge change_edge - 8, and find each change at the ports.
   task automatic change_round(bit by_reset, real phase_ns, bit write_ready);
     longint change_edge;
     int saved_fill;
@@ -3884,28 +4006,39 @@ module rxl_tb;
                      change_edge, change_edge + 8, change_edge + 16, first_grant[1], first_grant[4], first_beat[0], enable_offset));
     end else begin
       axi_busy_before(change_edge, write_ready);
-      while (core_edge < change_edge - 6)
+      while (core_edge < change_edge - 8)
         @(posedge core_clk);
       #(phase_ns * 1ns);
       if (write_ready ? !(axi_awready && axi_wready && axi_rvalid) : !(axi_arready && axi_bvalid))
         fail("the readies and the held response were not high before cfg_rst_n was asserted");
       assert_cfg_port();
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
-      axi_arvalid = 1'b0;
       axi_bready = 1'b1;
       axi_rready = 1'b1;
       cycles = 4 + random_below(4);
-      #((2 * cycles * period_ns - 0.001) * 1ns);
-      cfg_rst_n = 1'b1;
+      fork
+        begin
+          #((2 * cycles * period_ns - 0.001) * 1ns);
+          cfg_rst_n = 1'b1;
+        end
+        begin
+          // keep the valid inputs up to the edge that takes the transfer
+          @(posedge cfg_clk);
+          @(negedge core_clk);
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          axi_arvalid = 1'b0;
+        end
+      join
       while (core_edge < change_edge + 34)
         @(posedge core_clk);
+      expect_edge(choose_text(write_ready, "write taken during the cfg reset", "read taken during the cfg reset"),
+                  write_ready ? write_accept_core_edge : read_accept_core_edge, change_edge - 6);
       expect_edge("cfg reset took effect", cfg_reset_core_edge, change_edge);
       expect_edge("first wrh credit after the cfg reset", first_grant[1], cfg_reset_core_edge + 2);
       expect_edge("first pool credit after the cfg reset", first_grant[4], cfg_reset_core_edge + 2);
       expect_edge("first req beat after the cfg reset", first_beat[0], cfg_reset_core_edge + enable_offset);
       note($sformatf("cfg_rst_n asserted %0.3f ns after edge %0d for %0d cfg cycles, reset at %0d: first wrh credit at %0d, pool credit at %0d, req beat at %0d",
-                     phase_ns, change_edge - 6, cycles, cfg_reset_core_edge, first_grant[1], first_grant[4], first_beat[0]));
+                     phase_ns, change_edge - 8, cycles, cfg_reset_core_edge, first_grant[1], first_grant[4], first_beat[0]));
     end
     watch_from = -1;
 
@@ -4039,10 +4172,9 @@ module rxl_tb;
     read_register(ADDRESS_COUNTER, value);
     if (domain != 1 && value !== 32'h0)
       fail($sformatf("CRC_ERRORS reads %0d after a %s reset", value, names[domain]));
-    if (domain == 1 && value !== 32'(old_count) && value !== 32'h0)
-      fail($sformatf("CRC_ERRORS reads %0d after a cfg reset during a transfer, neither %0d nor 0", value, old_count));
-    if (domain == 1 && transfer == 0 && !abandoned && value !== 32'h0)
-      fail("a clear that got its response was lost");
+    if (domain == 1 && value !== {16'b0, model.crc_errors})
+      fail($sformatf("CRC_ERRORS reads %0d after a cfg reset during a transfer, expected %0d from the handshakes at the ports (%0d before)",
+                     value, model.crc_errors, old_count));
     model.crc_errors = 16'(value);
     expect_register(ADDRESS_LIMIT + 12'h4, domain == 0 && transfer == 1 ? 32'd20 : 32'd64);
     check_channel_settle(1, $sformatf("after a %s reset at offset %0d", names[domain], offset));
@@ -4084,6 +4216,212 @@ module rxl_tb;
         note($sformatf("phase: %s with a %s reset in each cycle", transfers[transfer], domains[domain]));
         for (int offset = -2; offset < 4; offset++)
           transfer_case(transfer, domain, offset);
+      end
+    end
+    finish_test();
+  endtask
+
+  // transfers taken or dropped against a cfg reset
+
+  localparam bit [11:0] ADDRESS_UNCORRECTABLE = 12'h044;
+
+  int delay_alone[4] = '{-1, -1, -1, -1};
+  int delay_together[4] = '{-1, -1, -1, -1};
+
+  // Place the first beats of req, wrd and io in banks 0, 2 and 4, so that enabling them at one edge meets
+  // no bank conflict.
+  task automatic queue_backlog();
+    wait_quiet(1'b1);
+    write_register(ADDRESS_CTRL, 32'h2);
+    tx_script.push_back(request_of(layout_list(0, 0, 2, 2, 3, 3, -1, -1), layout_list(0, 0, 2, 2, 3, 3, -1, -1)));
+    wait_quiet(1'b0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 1 && model.expected[c].size() != 4)
+        fail($sformatf("channel %0d holds %0d beats of the backlog instead of 4", c, model.expected[c].size()));
+  endtask
+
+  // present a write and a read of one register so that both are taken at accept_edge
+  task automatic write_read_at(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, longint accept_edge, output bit [31:0] value);
+    bit [1:0] write_response;
+    bit [1:0] read_response;
+    while (core_edge < accept_edge - 4)
+      @(posedge core_clk);
+    fork
+      axi_write(address, data, strobe, write_response, 1'b1);
+      axi_read(address, value, read_response, 1'b1);
+    join
+  endtask
+
+  function automatic longint next_cfg_edge(longint offset);
+    longint edge_number;
+    edge_number = core_edge + offset;
+    return edge_number % 2 == 0 ? edge_number + 1 : edge_number;
+  endfunction
+
+  // measure the edges from a CTRL write to the first beat of a backlogged channel
+  task automatic enable_reference();
+    bit [31:0] value;
+    longint accept_edge;
+    queue_backlog();
+    accept_edge = next_cfg_edge(12);
+    watch_from = accept_edge - 10;
+    first_beat = '{-1, -1, -1, -1};
+    write_read_at(ADDRESS_CTRL, 32'h3, 4'hF, accept_edge, value);
+    if (value !== 32'h2)
+      fail($sformatf("CTRL read at the edge of its write returned %h, expected the old value 2", value));
+    write_at(ADDRESS_CTRL, 32'hF, accept_edge + 6);
+    wait_quiet(1'b1);
+    delay_alone[0] = int'(first_beat[0] - accept_edge);
+    delay_alone[2] = int'(first_beat[2] - accept_edge - 6);
+    delay_alone[3] = int'(first_beat[3] - accept_edge - 6);
+    note($sformatf("CTRL 0x3 at %0d and 0xF at %0d: first req beat at %0d, wrd at %0d, io at %0d (%0d, %0d and %0d edges after their writes)",
+                   accept_edge, accept_edge + 6, first_beat[0], first_beat[2], first_beat[3], delay_alone[0], delay_alone[2],
+                   delay_alone[3]));
+
+    queue_backlog();
+    accept_edge = next_cfg_edge(12);
+    watch_from = accept_edge - 10;
+    first_beat = '{-1, -1, -1, -1};
+    write_at(ADDRESS_CTRL, 32'hF, accept_edge);
+    wait_quiet(1'b1);
+    for (int c = 0; c < CHANNELS; c++)
+      delay_together[c] = int'(first_beat[c] - accept_edge);
+    note($sformatf("CTRL 0xF at %0d: first req beat at %0d, wrd at %0d, io at %0d (%0d, %0d and %0d edges after the write)", accept_edge,
+                   first_beat[0], first_beat[2], first_beat[3], delay_together[0], delay_together[2], delay_together[3]));
+    watch_from = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 1 && (delay_alone[c] < 2 || delay_together[c] < 2))
+        fail($sformatf("channel %0d presented its backlog %0d or %0d edges after the CTRL write", c, delay_alone[c], delay_together[c]));
+  endtask
+
+  // A write and a read of one register would be taken at edge A, with their readies raised at A - 2.
+  // cfg_rst_n is asserted in core cycle A - 4 + half, so the six cases cover every half of a cfg_clk cycle
+  // from A - 4 to A + 2.
+  task automatic reset_transfer_case(bit clear, bit keep, int half);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    bit [31:0] old_value;
+    bit [31:0] value;
+    longint accept_edge;
+    longint first_low;
+    longint write_before;
+    longint read_before;
+    longint expected_beat[4];
+    real delay;
+    int cycles;
+    bit taken;
+    string answer;
+    string beats;
+
+    // make the counter non-zero, or queue a backlog behind CTRL = 0x2
+    if (clear) begin
+      wait_quiet(1'b1);
+      tx_script.push_back(request_with_plan(plan_of(2'b01, FEC_UNCORRECTABLE)));
+      wait_quiet(1'b1);
+      address = ADDRESS_UNCORRECTABLE;
+      data = 32'(random64());
+      strobe = 4'h3;
+      old_value = {16'b0, model.uncorrectable_beats};
+      if (old_value == 0)
+        fail("the uncorrectable flit was not counted");
+    end else begin
+      queue_backlog();
+      address = ADDRESS_CTRL;
+      data = 32'h3;
+      strobe = 4'hF;
+      old_value = 32'h2;
+    end
+    accept_edge = next_cfg_edge(12);
+    watch_from = accept_edge - 10;
+    first_beat = '{-1, -1, -1, -1};
+    write_before = write_accept_core_edge;
+    read_before = read_accept_core_edge;
+    axi_keep_valid = keep;
+    answer = "not presented";
+
+    // transfer and reset side by side
+    fork
+      write_read_at(address, data, strobe, accept_edge, value);
+      begin
+        while (core_edge < accept_edge - 4 + half)
+          @(posedge core_clk);
+        delay = 0.005 + (period_ns - 0.010) * random_fraction();
+        #(delay * 1ns);
+        if (half >= 4) begin
+          if (axi_rvalid !== 1'b1 || axi_rdata !== old_value)
+            fail($sformatf("read taken at edge %0d answered %b %h before the assertion, expected the old value %h", accept_edge, axi_rvalid,
+                           axi_rdata, old_value));
+          answer = $sformatf("%h", axi_rdata);
+        end
+        assert_cfg_port();
+        cycles = 4 + random_below(3);
+        #((2 * cycles * period_ns - 0.001) * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    while (cfg_in_reset)
+      @(posedge cfg_clk);
+    axi_keep_valid = 1'b0;
+
+    // handshakes and reset edges
+    taken = keep || half >= 2;
+    first_low = half < 2 ? accept_edge - 2 : half < 4 ? accept_edge : accept_edge + 2;
+    if ((write_accept_core_edge == accept_edge) != taken)
+      fail($sformatf("write %s at edge %0d, expected %s (last write taken at %0d)", choose_text(taken, "not taken", "taken"),
+                     accept_edge, choose_text(taken, "a handshake", "none"), write_accept_core_edge));
+    if ((read_accept_core_edge == accept_edge) != taken)
+      fail($sformatf("read %s at edge %0d, expected %s (last read taken at %0d)", choose_text(taken, "not taken", "taken"),
+                     accept_edge, choose_text(taken, "a handshake", "none"), read_accept_core_edge));
+    if (write_accept_core_edge != accept_edge && write_accept_core_edge != write_before)
+      fail($sformatf("write taken at edge %0d instead of %0d", write_accept_core_edge, accept_edge));
+    if (read_accept_core_edge != accept_edge && read_accept_core_edge != read_before)
+      fail($sformatf("read taken at edge %0d instead of %0d", read_accept_core_edge, accept_edge));
+    expect_edge("readies off", cfg_ready_core_edge, first_low + 4);
+    expect_edge("cfg reset took effect", cfg_reset_core_edge, first_low + 6);
+
+    // outcome of the transfer
+    if (clear) begin
+      read_register(ADDRESS_UNCORRECTABLE, value);
+      if (value !== (taken ? 32'h0 : old_value))
+        fail($sformatf("UNCORRECTABLE reads %0d after the cfg reset, expected %0d", value, taken ? 0 : old_value));
+      check_counters("after the cfg reset");
+      model.uncorrectable_beats = 16'(value);
+      beats = "";
+    end else begin
+      expect_register(ADDRESS_CTRL, 32'hF);
+      wait_quiet(1'b1);
+      expected_beat[0] = taken ? accept_edge + delay_alone[0] : cfg_reset_core_edge + delay_together[0];
+      for (int c = 2; c < CHANNELS; c++)
+        expected_beat[c] = cfg_reset_core_edge + (taken ? delay_alone[c] : delay_together[c]);
+      expect_edge("first req beat", first_beat[0], expected_beat[0]);
+      expect_edge("first wrd beat", first_beat[2], expected_beat[2]);
+      expect_edge("first io beat", first_beat[3], expected_beat[3]);
+      beats = $sformatf(", first beats req %0d, wrd %0d, io %0d", first_beat[0], first_beat[2], first_beat[3]);
+    end
+    watch_from = -1;
+    note($sformatf("%s master, %s, cfg_rst_n %0.3f ns after edge %0d: handshake at %0d %s, read answer %s, readies off at %0d, reset at %0d%s",
+                   choose_text(keep, "keeping", "dropping"), choose_text(clear, "UNCORRECTABLE clear", "CTRL write"), delay,
+                   accept_edge - 4 + half, accept_edge, choose_text(write_accept_core_edge == accept_edge, "shown", "not shown"), answer,
+                   cfg_ready_core_edge, cfg_reset_core_edge, beats));
+  endtask
+
+  task automatic test_reset_transfer();
+    string masters[2];
+    string transfers[2];
+    masters = '{"dropping its valid inputs at its first edge in reset", "keeping its valid inputs until the handshake"};
+    transfers = '{"CTRL write", "UNCORRECTABLE clear"};
+    watchdog_cycles = 20000;
+    power_up(16, 8);
+    set_ready_all(READY_ON, 100);
+    note("phase: CTRL writes to backlogged channels without a reset");
+    enable_reference();
+    for (int keep = 1; keep >= 0; keep--) begin
+      for (int clear = 0; clear < 2; clear++) begin
+        note($sformatf("phase: %s with a read, master %s, cfg reset in each half cycle from A - 4 to A + 2", transfers[clear],
+                       masters[keep]));
+        for (int half = 0; half < 6; half++)
+          reset_transfer_case(1'(clear), 1'(keep), half);
       end
     end
     finish_test();
@@ -4134,6 +4472,7 @@ module rxl_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_min": test_reset_min();
+      "reset_transfer": test_reset_transfer();
       "random": test_random();
       "rows", "overruns", "banks": begin
         watchdog_cycles = 14000;
@@ -4155,6 +4494,7 @@ module rxl_tb;
 
   initial begin : main
     string period_text;
+    string test_names;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("period_ns=%s", period_text))
@@ -4169,14 +4509,34 @@ module rxl_tb;
     if (random_state == 0)
       random_state = 1;
     $display("test %s, seed %0d, core_clk period %0.6f ns", test_name, seed, period_ns);
-    run_test();
+
+    // run the tests of a comma-separated list one after the other
+    test_names = test_name;
+    while (test_names.len() != 0) begin
+      int comma;
+      comma = 0;
+      while (comma < test_names.len() && test_names[comma] != ",")
+        comma++;
+      test_list.push_back(test_names.substr(0, comma - 1));
+      test_names = comma < test_names.len() ? test_names.substr(comma + 1, test_names.len() - 1) : "";
+    end
+    while (test_list.size() != 0) begin
+      test_name = test_list.pop_front();
+      test_start_edge = core_edge;
+      run_test();
+
+      // Power up the next test between edges, because an assertion at an edge races with the synchronizers.
+      @(posedge core_clk);
+      #((period_ns / 4.0) * 1ns);
+      note($sformatf("test %s follows", test_list[0]));
+    end
   end
 
   // stop a run that hangs
   initial begin : watchdog
     longint cycles;
     cycles = 0;
-    while (cycles < watchdog_cycles) begin
+    while (cycles < test_start_edge + watchdog_cycles) begin
       @(posedge core_clk);
       cycles++;
     end
