@@ -1,6 +1,24 @@
 Clean rebuilds with ``make signoff``
 =====================================
 
+clean-6
+-------
+
+Run clean-6 is ``make FLOW_THREADS=8 signoff`` in a fresh clone of 3d9d1b9 with an empty ``build/``, from synthesis to GDS. It is the first layout of the RTL of cf77686, in which the AXI4-Lite readies fall at the third ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low and the other ``cfg_clk`` registers reset one edge later. Its global route repairs slew with a 30% margin and setup with 25 ps (3d9d1b9), for the slew of the scan-enable pins and the setup of the grant loop that clean-5 missed.
+
+The first global route of that clone ended after 50 extra rounds (70 minutes) with 220 overflows, 204 of them in vertical tracks within x < 20 um at y 20 to 24 um, the lower edge of the stage-one fence of the pass-through. The nets there are ``noc_in`` wires and the nets of hold cells. The tree stage's hold repair put 4,177 hold cells in (clean-5: 3,775), and 748 of those within 30 um of the west edge lie below the fence, in no group (clean-5: 756). The fence join of the flow follows a buffer chain up to a grouped driver, and these chains start at a port, so they never join the stage-one fence that was sized to hold them. The input wires run down from their pins to the hold cells and back up to the flops.
+
+Two copies of that clone, with the same tree database, then ran the global route with the tracks derated by a fifth (clean-6a) and by a tenth (clean-6b). A first try that freed the tracks of the west end alone with ``set_global_routing_region_adjustment`` was stopped, because the router reported an underflow of the capacity (``GRT-0113``) and derated resources of up to 194% of the original on M2 to M4. Both first routes ended without overflow after 15 rounds. clean-6b reached the end of its repairs first and went on into detailed routing, and clean-6a was stopped. The derating of a tenth was committed as 9de29b2, so clean-6b's database is what ``make signoff`` rebuilds at 9de29b2. The testbench and the bench list of 983ebc7 were copied into the clone before sign-off; no flow stage reads them.
+
+Global route of clean-6b, with the tracks derated by a tenth, met the slack gate with no overflow and ended with a hold miss::
+
+    route: core_clk worst setup slack 27.372438 ps against -47.05880125 ps: ok
+    route: cfg_clk worst setup slack 325.001984 ps against -94.11764525000001 ps: ok
+    route: noc_clk worst setup slack 35.306423 ps against -50.0 ps: ok
+    route: worst hold slack -6.112041452952347 ps against 0 ps: over
+
+The hold miss is at ``noc_pipe.stage_one_data[402]``, whose clock arrives 26 ps after the register that the input delays refer to, at FF. The tree stage had put two HB4 delay cells on many ``noc_in`` inputs, which broke their setup (-154.8 ps at the start of the global route's setup repair), and the setup repair removed or resized them; hold repair then met its margin, the second setup repair removed three more buffers, and the single HB1 mend that the stage places before a load left -6.1 ps on one input and -1.8 ps on another. ``ROUTE_GATE=report`` took the run on into detailed routing.
+
 clean-5
 -------
 
