@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-5](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending` (signoff-16, the same build read with that list, ends `SIGNOFF OPEN` with 26 passed): setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published. The RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and the testbench of 983ebc7 are not in clean-5; their layout is clean-6, whose record is `runs/clean_rebuild.rst`.
+The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending` (signoff-16, the same build read with that list, ends `SIGNOFF OPEN` with 26 passed): setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published. The RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and the testbench of 983ebc7 are not in clean-5. Their layout, clean-6b, had met the global-route slack gate (setup `core_clk` +27.4 ps, hold -6.1 ps at one `noc_in` input) and was still in detailed routing when this was written, so it has no sign-off yet (record `runs/clean_rebuild.rst`). On the RTL and testbench alone, CI at 983ebc7 passed sign-off's lock, design, bench (17 of 17), coverage (lines 100%, branches 98.3%) and mutants (26 of 30, control 19 of 20) checks.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -106,7 +106,7 @@ Known weaknesses:
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, each mode's SDC, SS and FF Liberty), and their checks against the final database |
 | `make offset-table OFFSET_RUN=NAME` | the clock offset table of the documents, measured on the final database |
 | `make test-measure-broken`, `make test-scan-broken`, `make test-views-broken` | the project's measurements, the scan shift simulation and the view checks on broken inputs, each of which must fail |
-| `.ci/run` | what CI runs: sign-off's lock, design, bench, mutants and coverage checks beside the flow through placement, then the four-state reset check, the early checks and the floorplan check (about 17 minutes on 15 cores) |
+| `.ci/run` | what CI runs: sign-off's lock, design, bench, mutants and coverage checks beside the flow through placement, then the four-state reset check, the early checks and the floorplan check (19 minutes on 15 cores at 983ebc7) |
 
 The tools are those of this machine: the `signoff` command, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7 platform. `signoff` is the project's sign-off, and only its `SIGNOFF PASS` verdict signs the block off. `build/` holds every result and is never committed.
 
