@@ -19,6 +19,35 @@ Global route of clean-6b, with the tracks derated by a tenth, met the slack gate
 
 The hold miss is at ``noc_pipe.stage_one_data[402]``, whose clock arrives 26 ps after the register that the input delays refer to, at FF. The tree stage had put two HB4 delay cells on many ``noc_in`` inputs, which broke their setup (-154.8 ps at the start of the global route's setup repair), and the setup repair removed or resized them; hold repair then met its margin, the second setup repair removed three more buffers, and the single HB1 mend that the stage places before a load left -6.1 ps on one input and -1.8 ps on another. ``ROUTE_GATE=report`` took the run on into detailed routing.
 
+Detailed routing converged more slowly than on clean-5, whose tracks were derated by a quarter. This is the number of violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - clean-5
+     - clean-6b
+   * - 0
+     - 21,073
+     - 26,272
+   * - 1
+     - 4,131
+     - 6,604
+   * - 2
+     - 3,369
+     - 6,188
+   * - 3
+     - 156
+     - 1,349
+   * - 4
+     - 8
+     - 799
+   * - 9
+     - (done after 5)
+     - 219
+
+At 2.5 to 3.7 minutes a pass, clean-6b was still routing when this record was written. Its sign-off, the ECO stage and the project's measurements have not run, and nothing after the global route is recorded for it.
+
 clean-5
 -------
 
