@@ -505,12 +505,12 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - clean_rebuild.rst
    * - clean-6b
      - 9de29b2 (``make signoff`` in a clean clone of 3d9d1b9 at 8 threads to the tree stage; global route and later stages at 9de29b2)
-     - 5_groute (detailed routing not finished when recorded)
+     - 5_groute (detailed routing stopped after 14 passes, 75 violations left, not converging)
      - +27.4
      - 0.0
      - -6.1 func (FF, one ``noc_in`` input)
      - 0 (the first global route of clean-6, at 3d9d1b9, ended with 220)
-     - not run
+     - 75 in the router's 14th pass (not finished)
      - not read
      - not read
      - clean_rebuild.rst

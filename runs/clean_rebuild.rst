@@ -45,8 +45,25 @@ Detailed routing converged more slowly than on clean-5, whose tracks were derate
    * - 9
      - (done after 5)
      - 219
+   * - 10
+     -
+     - 88
+   * - 11
+     -
+     - 81
+   * - 12
+     -
+     - 79
+   * - 13
+     -
+     - 75
+   * - 14
+     -
+     - 75
 
-At 2.5 to 3.7 minutes a pass, clean-6b was still routing when this record was written. Its sign-off, the ECO stage and the project's measurements have not run, and nothing after the global route is recorded for it.
+clean-6b was stopped during pass 15, after 116 minutes of detailed routing, because it no longer converged: 75 violations were left after both pass 13 and pass 14. The router writes its report only at the end, so the kind and the place of these violations were not read. With a tenth derated, the global route used 28% of the tracks where clean-5 used about 43%, so its guides gave the detailed router less room than clean-5's did. The database ``5_route.odb`` was never written. The ECO stage, sign-off and the project's measurements did not run on clean-6b, and nothing after the global route is recorded for it.
+
+Neither derating gives a layout of this tree database: with a quarter the first global route overflows at the stage-one fence, and with a tenth detailed routing does not converge. The next rebuild must take the hold cells of the ``noc_in`` inputs into the stage-one fence, as the floorplan intended, and go back to a quarter.
 
 clean-5
 -------

@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-5](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending` (signoff-16, the same build read with that list, ends `SIGNOFF OPEN` with 26 passed): setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published. The RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and the testbench of 983ebc7 are not in clean-5. Their layout, clean-6b, had met the global-route slack gate (setup `core_clk` +27.4 ps, hold -6.1 ps at one `noc_in` input) and was still in detailed routing when this was written, so it has no sign-off yet (record `runs/clean_rebuild.rst`). On the RTL and testbench alone, CI at 983ebc7 passed sign-off's lock, design, bench (17 of 17), coverage (lines 100%, branches 98.3%) and mutants (26 of 30, control 19 of 20) checks.
+The block is **not signed off**. The latest rebuild is clean-5, `make signoff` from a clean clone at 8 threads whose database is what the flow of ef4f547 rebuilds (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of 068f15b (channels enabled again, resets at one edge) and of the constraints that give the SRAM checks their 10% derate. Its full sign-off run (signoff-15, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 25 checks passed and two failed, both now in `signoff/pending` (signoff-16, the same build read with that list, ends `SIGNOFF OPEN` with 26 passed): setup at SS misses by 5.6 ps on one endpoint (queue 3's read data into the bank arbiter's head-entry register; clean-4: +8.2 ps), and 5 to 8 scan-enable pins exceed the 320 ps slew limit by up to 18 ps. Hold passes in both modes at every corner, and the mutants check now passes (26 of 30). The project's own measurements pass the insertion delay (314.9 ps at SS, now on the late arrival), the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and leave three figures open: the `core_clk` skew with the derates (99.0 ps at SS, limit 80), the `core_clk` port-register spread (29.0 ps at SS, 31.7 ps at FF, limit 20) and 68 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published. The RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and the testbench of 983ebc7 are not in clean-5. Their layout, clean-6b, met the global-route slack gate (setup `core_clk` +27.4 ps, hold -6.1 ps at one `noc_in` input), but its detailed routing stopped converging at 75 violations after 14 passes and was stopped, so the new RTL has no layout and no sign-off yet (record `runs/clean_rebuild.rst`). On the RTL and testbench alone, CI at 983ebc7 passed sign-off's lock, design, bench (17 of 17), coverage (lines 100%, branches 98.3%) and mutants (26 of 30, control 19 of 20) checks.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -88,7 +88,7 @@ Known weaknesses:
 - In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root to 10 ps before the `core_clk` mean (lead-1), and the ECO stage's shift-mode step slows cells of shift hold paths where needed; on clean-5 it found none under its 3 ps margin, and sign-off reads +6.1 ps of output hold at FF. The ECO stage times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
 - The testbench's AXI4-Lite checker accepts either ready outcome at three kinds of edges: the edge at which a response is taken and the end of a reset, which the interface specification fixes, and an edge during a `cfg_rst_n` while a response that the assertion abandoned might still count as waiting, which it leaves open. It sees the readies only at edges, so a drop and rise between two edges would pass.
-- The hold cells that repair puts on the `noc_in` inputs are driven from the ports, and the flow's fence join only follows chains from a grouped driver, so they are placed below the stage-one fence rather than in it, and the 576 input wires run down to them and back. On clean-6 this left the first global route with 220 overflows at the stock derating of a quarter; routing now keeps a tenth of every layer (9de29b2).
+- The hold cells that repair puts on the `noc_in` inputs are driven from the ports, and the flow's fence join only follows chains from a grouped driver, so they are placed below the stage-one fence rather than in it, and the 576 input wires run down to them and back. On clean-6 this left the first global route with 220 overflows at the stock derating of a quarter. Routing now keeps a tenth of every layer (9de29b2), which removed the overflow, but detailed routing of that global route did not converge (clean-6b).
 - The flow's result depends on the thread count, so every stage runs at 8 threads. The tree stage of clock-slew-1 gave the same slacks at 4 and 8 threads, and no other stage was compared.
 
 ## Using the repository
