@@ -61,7 +61,7 @@ Detailed routing converged more slowly than on clean-5, whose tracks were derate
      -
      - 75
 
-clean-6b was stopped during pass 15, after 116 minutes of detailed routing, because it no longer converged: 75 violations were left after both pass 13 and pass 14. The router writes its report only at the end, so the kind and the place of these violations were not read. With a tenth derated, the global route used 28% of the tracks where clean-5 used about 43%, so its guides gave the detailed router less room than clean-5's did. The database ``5_route.odb`` was never written. The ECO stage, sign-off and the project's measurements did not run on clean-6b, and nothing after the global route is recorded for it.
+clean-6b was stopped during pass 15, after 116 minutes of detailed routing, because it no longer converged: 75 violations were left after both pass 13 and pass 14. The router writes its report only at the end, so the kind and the place of these violations were not read. With a tenth derated, the global route counted 4.84 million tracks against clean-5's 4.04 million, for about the same demand (1.37 against 1.39 million), so it read 28.3% of them used where clean-5 read 34.5%. Its guides therefore give the detailed router less room than clean-5's. The database ``5_route.odb`` was never written. The ECO stage, sign-off and the project's measurements did not run on clean-6b, and nothing after the global route is recorded for it.
 
 Neither derating gives a layout of this tree database: with a quarter the first global route overflows at the stage-one fence, and with a tenth detailed routing does not converge. The next rebuild must take the hold cells of the ``noc_in`` inputs into the stage-one fence, as the floorplan intended, and go back to a quarter.
 
