@@ -84,7 +84,9 @@ proc stop_on_warnings {pattern body} {
 # Put repair buffers into the fence of the cells they serve
 # Repair adds buffers outside every group, so a chain of hold cells between two cells of
 # one fence lands outside it and its nets cross the fence edge twice. A chain of buffers
-# joins a group when its driver and every load beyond it belong to that group.
+# joins a group when its driver and every load beyond it belong to that group. A chain
+# that an input port drives joins the group of its loads when they all belong to one, as
+# the hold cells on the noc_in inputs do to the stage-one fence.
 proc join_fences {} {
     set block [ord::get_db_block]
     set joined 0
@@ -97,12 +99,18 @@ proc join_fences {} {
         set chain [list $inst]
         set net [$input getNet]
         set driver_group ""
+        set from_port 0
         while {1} {
             set driver NULL
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
-            if {$driver eq "NULL"} break
+            if {$driver eq "NULL"} {
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} { set from_port 1 }
+                }
+                break
+            }
             if {[$driver getGroup] eq "NULL" && [regexp {^(HB|BUF)} [[$driver getMaster] getName]] && $driver ni $chain} {
                 lappend chain $driver
                 set net [[$driver findITerm A] getNet]
@@ -111,10 +119,16 @@ proc join_fences {} {
             if {[$driver getGroup] ne "NULL"} { set driver_group [[$driver getGroup] getName] }
             break
         }
-        if {$driver_group eq ""} continue
+        if {$driver_group eq "" && !$from_port} continue
 
         # Walk down through ungrouped buffers; every other load must be in the same group
-        set queue [list $inst]
+        # A port-driven chain is walked from its first buffer, and its group is that of the
+        # first grouped load.
+        if {$from_port} {
+            set queue [list [lindex $chain end]]
+        } else {
+            set queue [list $inst]
+        }
         set fits 1
         while {[llength $queue] && $fits} {
             set queue [lassign $queue current]
@@ -124,6 +138,7 @@ proc join_fences {} {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
                 if {[$load getGroup] ne "NULL"} {
+                    if {$driver_group eq ""} { set driver_group [[$load getGroup] getName] }
                     if {[[$load getGroup] getName] ne $driver_group} { set fits 0 }
                 } elseif {[regexp {^(HB|BUF)} [[$load getMaster] getName]]} {
                     if {$load ni $chain} { lappend chain $load; lappend queue $load }
@@ -133,7 +148,7 @@ proc join_fences {} {
             }
             if {[$out getBTermCount]} { set fits 0 }
         }
-        if {!$fits} continue
+        if {!$fits || $driver_group eq ""} continue
         set group [$block findGroup $driver_group]
         foreach member $chain {
             if {[$member getGroup] eq "NULL"} { $group addInst $member; incr joined }

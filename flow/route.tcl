@@ -17,12 +17,10 @@ set_false_path -from [get_ports {scan_en test_mode}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Derate the routing resources
-# A tenth is kept on every layer. The stock quarter left clean-6's first global route
-# with 220 overflows after 50 rounds, 204 of them within x < 20 um at y 20 to 24 um, just
-# below the stage-one fence, where the 576 noc_in wires meet the hold cells of stage one that
-# were placed outside it. Half on M2 and up to a third above left an earlier first route
-# with overflow for over ten extra rounds, so the tracks are needed.
-set_global_routing_layer_adjustment M2-M7 0.10
+# The stock quarter is kept on every layer. Half on M2 and up to a third above left the
+# first global route with overflow for over ten extra rounds, so the tracks are needed.
+# A tenth gave the detailed router guides with too little room: it stopped converging.
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # Worst slack of a clock's paths at the slow corner, in ps
 proc clock_slack {clock} {
