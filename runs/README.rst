@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Release 1.0 is clean-2, and clean-5 is the latest rebuild.
+Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Release 1.0 is clean-2, and clean-7 is the latest rebuild.
 
 One row for each run that reached a stage worth keeping. WNS and TNS are setup at the slow corner on ``core_clk`` (the worst clock), with ideal clocks before the tree. Hold is the worst hold slack at the fast corner once the tree exists. Cells are the placed standard cells without taps and macros. Each run that decided something has a record beside this file.
 
@@ -513,4 +513,15 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 75 in the router's 14th pass (not finished)
      - not read
      - not read
+     - clean_rebuild.rst
+   * - clean-7
+     - 1f9f0e9 (``make signoff`` in a clean clone at 8 threads)
+     - 6_final, signoff-17
+     - +3.9
+     - 0
+     - +3.7 func (FF); -11.4 shift outputs (FF)
+     - 0
+     - 0 in sign-off and in the router's report
+     - 8920.9
+     - 57443
      - clean_rebuild.rst
