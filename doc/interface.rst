@@ -48,7 +48,7 @@ Each reset may be asserted at any time, without regard to the clock. Its asserti
 A reset of one domain alone does the following.
 
 * ``core_rst_n``: the tracker returns to flit 0, half 0, and to the normal state. Every accepted half that has not been delivered is lost, every row and queue entry is freed, and the credits granted to the transmitter are forgotten. ``tx_link_ready`` falls at the third ``core_clk`` edge at which the port is sampled low and stays low until the end of the reset. ``ch_*_valid`` and every ``tx_`` pulse are low from the same edge. The error counters read 0. The registers of the ``cfg_clk`` domain keep their values, and AXI4-Lite accesses go on during the reset (a counter then reads 0).
-* ``cfg_rst_n``: the AXI4-Lite ready outputs are registered and fall at the third ``cfg_clk`` edge at which the port is sampled low; the valid outputs fall at the assertion. Every other register returns to its reset value at the fourth edge at which the port is sampled low. The credit limits and the channel enables take their reset values together at that edge, as if a write of them were accepted there. A ready output is high only in a cycle that ends at an edge at which the slave takes a transfer, so a write or read whose handshake the ports show, at the third edge or before, is taken at its edge and takes effect there (a counter clear clears the counter; a write of ``CTRL`` or a limit holds until the fourth edge), and a transfer without a handshake at the ports has no effect. The response of a transfer taken after the assertion is never presented: it is abandoned, as is any response waiting at the assertion. The ready outputs stay low from the third edge, and the valid outputs from the assertion, until the end of the reset. Traffic through the ``core_clk`` domain goes on, and the error counters keep their values.
+* ``cfg_rst_n``: the AXI4-Lite ready outputs are registered and fall at the third ``cfg_clk`` edge at which the port is sampled low; the valid outputs fall at the assertion. Every other register returns to its reset value at the fourth edge at which the port is sampled low. The credit limits and the channel enables take their reset values together at that edge, as if a write of them were accepted there. The slave takes a transfer at an edge exactly when the ports show its handshake there, so a write or read whose handshake the ports show, at the third edge or before, is taken at its edge and takes effect there (a counter clear clears the counter; a write of ``CTRL`` or a limit holds until the fourth edge), and a transfer without a handshake at the ports has no effect. The response of a transfer taken after the assertion is never presented: it is abandoned, as is any response waiting at the assertion. A response that the reset abandons still counts as waiting, as a presented response does, through the first edge at which its ready input (``axi_bready`` or ``axi_rready``) is high, and at most until the fourth edge, where it is cleared with the other registers. Until then it keeps the ready outputs of its kind low. The ready outputs stay low from the third edge, and the valid outputs from the assertion, until the end of the reset. Traffic through the ``core_clk`` domain goes on, and the error counters keep their values.
 * The pass-through has no reset. Its registers carry whatever the fabric drives, including the fabric's own reset values, to the outputs two ``noc_clk`` edges later.
 
 No port accepts a transfer while the logic behind it is in reset: ``phy_valid`` is ignored while ``tx_link_ready`` is low, and the AXI4-Lite port takes no transfer after its ready outputs have fallen.

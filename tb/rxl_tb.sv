@@ -1479,7 +1479,8 @@ module rxl_tb;
   longint reset_reads = 0;
 
   // Allow either outcome when the response leaves at the edge that samples the valid inputs, or at the
-  // end of the reset. The specification does not say whether a response is still waiting at that edge.
+  // end of the reset. The interface specification fixes both, but this checker does not yet hold the
+  // slave to them.
   function automatic int next_ready_rule(bit valid, bit ready, bit waiting, bit handshake, bit reset_ending);
     if (!valid || ready)
       return RULE_NONE;
@@ -1491,7 +1492,8 @@ module rxl_tb;
   endfunction
 
   // Allow either outcome while a response that the assertion abandoned, or a transfer taken after it, may
-  // still count as waiting. The specification leaves that open.
+  // still count as waiting. The interface specification says that it does, but this checker does not yet
+  // hold the slave to it.
   function automatic int reset_ready_rule(bit valid, bit ready, bit dropped);
     if (!valid || ready)
       return RULE_NONE;
