@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the plan took and the test or run that covers it. The second table holds cases found later by reading the plan and the requirements.
+The plan was checked before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix that the plan took and the test or run that covers it. The second table holds cases found later by reading the plan and the requirements, and the last one cases found by comparing the interface specification with the RTL.
 
 First review
 ------------
@@ -138,3 +138,88 @@ The Murphi models (Protocol models) found four faults in the tracker and credit 
      - high
      - An entry or row counts as in use from the edge at which its half is accepted.
      - ``make model``; bench ``test=credits``, case ``credit_count_from_acceptance``.
+
+Interface review
+----------------
+
+The interface specification was later compared with the RTL's behaviour at the ports, case by case, and each case below was simulated on the RTL unless the row says that it was read. In every row the design's behaviour was kept and the specification was corrected to state it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IR-1
+     - The slave raises its readies at edge A, ``cfg_rst_n`` falls before A + 1 and the master drops its valid inputs. The readies are high in the cycle that ends at A + 1 and no transfer is taken, against the sentence that a high ready means a transfer (read).
+     - low
+     - The slave takes a transfer at an edge exactly when the ports show its handshake there.
+     - Bench AXI4-Lite checker: every transfer is taken exactly at a handshake, also during a ``cfg_rst_n``.
+   * - IR-2
+     - A write response waits at a ``cfg_rst_n`` assertion with ``axi_bready`` low, and the master presents its next write before the third edge. The specification did not say whether the readies rise (read).
+     - medium
+     - An abandoned response counts as waiting through the first edge at which its ready input is high, and at most until the fourth edge.
+     - Not yet held by the bench, which accepts either outcome there.
+   * - IR-3
+     - ``LIMIT_REQ`` is raised while every ``req`` credit is spent. A ``req`` half sent one or two edges before the new pulse is delivered, and the next half, which the transmitter sends on that pulse, is dropped and counted, against "a credit that the transmitter does not hold".
+     - medium
+     - The overrun is defined by the block's count of granted and unspent credits. A half captured at edge ``n`` can spend a credit whose pulse is loaded at edge ``n + 2`` or earlier.
+     - Not yet in the bench, whose transmitter never sends early.
+   * - IR-4
+     - An overrun captured at edge ``n`` is counted in ``CREDIT_ERRORS`` at ``n + 4``, so a clear that reaches the counter at ``n + 3`` leaves it at 1, against the rule of ``n + 3`` for every event.
+     - low
+     - The counter timing states ``n + 4`` for a credit overrun.
+     - Not yet in the bench, which does not meet a clear with an overrun at the same edge.
+   * - IR-5
+     - A read of ``STATUS`` right after both resets returns 0x00002000, and after a ``cfg_rst_n`` alone it returns the tracker's live state, against the reset value 0 of the register map.
+     - low
+     - ``STATUS`` reads 0x00002000 after the core reset, shows the ``core_clk`` domain as it is, and ``cfg_rst_n`` does not change it.
+     - Not yet in the bench, which does not read ``STATUS``'s value after a reset.
+   * - IR-6
+     - ``wrd`` is disabled and idle, a ``wrd`` half is captured at edge ``n`` and ``CTRL`` = 0xF is accepted at ``n + 8``. The beat is loaded at ``n + 12``, beyond the latency bound of 9. An overrun half, and a held message whose held slots made the channel never idle, were also inside the bound's wording.
+     - medium
+     - The bound applies to a channel enabled from edge ``n`` on, to a half without a credit overrun, and held slots do not make a channel busy.
+     - The bench's latency check skips a channel whose enable changed after capture.
+   * - IR-7
+     - Half 1 of a flit with a held ``req`` message is a credit overrun, and the next accepted half with a ``req`` slot is a half 0. The RTL presents the held slots before it, while the specification's "next accepted half" left it open and the bench's model waits for a half 1 (model read).
+     - medium
+     - The held slots wait for the next accepted half with a slot of that channel, half 0 or half 1, and the consumer sees the message without its eop.
+     - Not yet in the bench.
+   * - IR-8
+     - Half 0 carries eight ``io`` slots and half 1 one slot of each channel. The ``req``, ``wrh`` and ``wrd`` beats of half 1 move before the last ``io`` beats of half 0. The specification gave no order between channels.
+     - medium
+     - There is no order between beats of different channels, and a consumer that needs one must keep it itself.
+     - Every channel is checked in its own order, none against another.
+   * - IR-9
+     - The edges of ``tx_ack`` and ``tx_replay`` were not given, though a transmitter's retry buffer and a checker need them.
+     - low
+     - Both pulses are loaded at ``n + 2`` for a beat captured at ``n``, and a timeout replay 66 edges after the last beat.
+     - Not yet held by the bench to the exact edge.
+   * - IR-10
+     - A raw half 0 fails, its corrected copy fails too and a replay is requested. The corrected half 1 passes but is not at the expected position, so the replayed copy is accepted later, against "the first that passes is accepted".
+     - low
+     - The first copy that passes at the expected position is accepted.
+     - Bench ``test=replay`` and ``make model`` follow the outcome table.
+   * - IR-11
+     - A stale raw half of flit 6 fails in ``WAIT_REPLAY`` while the replay of flit 5 is on its way. The replayed halves of flit 5 then pass in ``WAIT_FEC`` and are discarded as "the rest of the failing flit", and the replay is requested again.
+     - low
+     - The specification states this case and its extra round trip.
+     - Bench ``test=replay`` and ``make model`` follow the outcome table.
+   * - IR-12
+     - The port budgets gave no reference point or hold figure, no timing for the test ports, and ``scan_out`` read as 0 (read).
+     - low
+     - Budgets count from the mean clock arrival at the interface's registers, inputs hold 0 ps, the test ports are timed in shift alone, and ``scan_out`` follows its chain in the stitched netlist.
+     - The functional and shift constraints and sign-off's constrained check.
+   * - IR-13
+     - A half with one slot of each channel: all four channels have an odd count, and group A has four banks, so they cannot all give their extra slot to it as the design specification said. The RTL alternates between them.
+     - low
+     - The design specification states the alternation, with the empty banks as a fifth class.
+     - Not visible at the ports. The throughput of bench ``test=workload`` rests on it.
+   * - IR-14
+     - An uncorrectable beat in ``WAIT_FEC`` that names another flit requests a replay, while the port table listed the fields it ignores without ``phy_seq`` (read).
+     - low
+     - The port table says that every other input of an uncorrectable beat is ignored, ``phy_seq`` included.
+     - Not yet in the bench.

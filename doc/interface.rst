@@ -48,7 +48,7 @@ Each reset may be asserted at any time, without regard to the clock. Its asserti
 A reset of one domain alone does the following.
 
 * ``core_rst_n``: the tracker returns to flit 0, half 0, and to the normal state. Every accepted half that has not been delivered is lost, every row and queue entry is freed, and the credits granted to the transmitter are forgotten. ``tx_link_ready`` falls at the third ``core_clk`` edge at which the port is sampled low and stays low until the end of the reset. ``ch_*_valid`` and every ``tx_`` pulse are low from the same edge. The error counters read 0. The registers of the ``cfg_clk`` domain keep their values, and AXI4-Lite accesses go on during the reset (a counter then reads 0).
-* ``cfg_rst_n``: the AXI4-Lite ready outputs are registered and fall at the third ``cfg_clk`` edge at which the port is sampled low; the valid outputs fall at the assertion. Every other register returns to its reset value at the fourth edge at which the port is sampled low. The credit limits and the channel enables take their reset values together at that edge, as if a write of them were accepted there. The slave takes a transfer at an edge exactly when the ports show its handshake there, so a write or read whose handshake the ports show, at the third edge or before, is taken at its edge and takes effect there (a counter clear clears the counter; a write of ``CTRL`` or a limit holds until the fourth edge), and a transfer without a handshake at the ports has no effect. The response of a transfer taken after the assertion is never presented: it is abandoned, as is any response waiting at the assertion. A response that the reset abandons still counts as waiting, as a presented response does, through the first edge at which its ready input (``axi_bready`` or ``axi_rready``) is high, and at most until the fourth edge, where it is cleared with the other registers. Until then it keeps the ready outputs of its kind low. The ready outputs stay low from the third edge, and the valid outputs from the assertion, until the end of the reset. Traffic through the ``core_clk`` domain goes on, and the error counters keep their values.
+* ``cfg_rst_n``: the AXI4-Lite ready outputs are registered and fall at the third ``cfg_clk`` edge at which the port is sampled low; the valid outputs fall at the assertion. Every other register returns to its reset value at the fourth edge at which the port is sampled low. The credit limits and the channel enables take their reset values together at that edge, as if a write of them were accepted there. The slave takes a transfer at an edge exactly when the ports show its handshake there, so a write or read whose handshake the ports show, at the third edge or before, is taken at its edge and takes effect there (a counter clear clears the counter; a write of ``CTRL`` or a limit holds until the fourth edge), and a transfer without a handshake at the ports has no effect. The response of a transfer taken after the assertion is never presented: it is abandoned, as is any response waiting at the assertion. A response that the reset abandons still counts as waiting, as a presented response does, through the first edge at which its ready input (``axi_bready`` or ``axi_rready``) is high, and at most until the fourth edge, where it is cleared with the other registers. Until then it keeps the ready outputs of its kind low. The ready outputs stay low from the third edge, and the valid outputs from the assertion, until the end of the reset. Traffic through the ``core_clk`` domain goes on, the error counters keep their values, and ``STATUS`` goes on showing that domain.
 * The pass-through has no reset. Its registers carry whatever the fabric drives, including the fabric's own reset values, to the outputs two ``noc_clk`` edges later.
 
 No port accepts a transfer while the logic behind it is in reset: ``phy_valid`` is ignored while ``tx_link_ready`` is low, and the AXI4-Lite port takes no transfer after its ready outputs have fallen.
@@ -87,7 +87,7 @@ PHY halves (south edge)
      - The beat belongs to the FEC-corrected copy of a flit.
    * - ``phy_uncorrectable``
      - 1
-     - The beat reports that FEC could not correct flit ``phy_seq``. Data, type, half, fec and CRC are then ignored.
+     - The beat reports that FEC could not correct the flit that it follows. Every other input of the beat is then ignored, ``phy_seq`` included.
    * - ``phy_crc``
      - 32
      - CRC of the half.
@@ -141,7 +141,7 @@ A half is *accepted* when it is at the expected position, its CRC passes, and th
      - No change.
    * - ``WAIT_FEC``
      - raw half, CRC, flit ``E``
-     - Discard (the rest of the failing flit).
+     - Discard (normally the rest of the failing flit).
    * - ``WAIT_FEC``
      - raw half, CRC, other flit
      - Discard, request replay, go to ``WAIT_REPLAY`` (no corrected copy came).
@@ -176,11 +176,13 @@ A half is *accepted* when it is at the expected position, its CRC passes, and th
      - corrected half, CRC fails, or uncorrectable
      - Request replay again.
 
-The timeout in ``WAIT_FEC`` covers a CRC failure that the FEC did not see, after which no corrected copy comes. It counts ``core_clk`` cycles without a beat. The replay is requested when no beat is captured in the 64 edges after the last one. A beat at the 64th edge restarts the count.
+A raw half of flit ``E`` in ``WAIT_FEC`` is discarded even when it is a replayed copy. This happens when a raw half of another flit fails its CRC in ``WAIT_REPLAY``, before the replay arrives. The replay of ``E`` is then requested again at the next beat of another flit, an uncorrectable beat or the timeout, which costs one more round trip.
 
-A replay request is a one-cycle pulse on ``tx_replay`` with ``tx_replay_seq`` = ``E``. The transmitter must then resend every flit from ``E`` on, both halves. A half that it resends and that was accepted before is discarded as a duplicate. When a corrected copy and a replayed copy of one half both arrive, the first that passes is accepted and the other is a duplicate.
+The timeout in ``WAIT_FEC`` covers a CRC failure that the FEC did not see, after which no corrected copy comes. It counts ``core_clk`` cycles without a beat. The replay is requested when no beat is captured in the 64 edges after the last one, and its pulse is loaded 66 edges after that beat. A beat at the 64th edge restarts the count.
 
-Every accepted half 1 completes a flit: ``tx_ack`` pulses for one cycle with ``tx_ack_seq`` = the flit's sequence number, and the transmitter may free that flit from its retry buffer.
+A replay request is a one-cycle pulse on ``tx_replay`` with ``tx_replay_seq`` = ``E``. The pulse for a beat captured at edge ``n`` is loaded at edge ``n + 2``. The transmitter must then resend every flit from ``E`` on, both halves. A half that it resends and that was accepted before is discarded as a duplicate. When a corrected copy and a replayed copy of one half both arrive, the first that passes at the expected position is accepted, and every other copy is discarded by the table above.
+
+Every accepted half 1 completes a flit. For a half 1 captured at edge ``n``, ``tx_ack`` is loaded at edge ``n + 2`` for one cycle with ``tx_ack_seq`` = the flit's sequence number, and the transmitter may then free that flit from its retry buffer.
 
 A corrected half 1 can be accepted after a replay request that names its own flit, so an acknowledgement of ``E`` can follow the request for ``E``. The transmitter may then free ``E`` and resend from ``E + 1``, or resend from ``E``. Either order is correct, because the block discards the copies of ``E`` as duplicates.
 
@@ -216,7 +218,7 @@ A slot is 128 bits. Its first byte is the slot header.
 
 The slots of one message are on one channel, in increasing slot position. A message may continue from half 0 into half 1 of the same flit, and must end within half 1. A half carries the slots of at most 8 messages, and any mix of channels.
 
-The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel. If that half 1 is a credit overrun, the held slots are presented with the channel's next accepted half.
+The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel. If that half 1 is a credit overrun, the held slots stay held until the next accepted half with a slot of that channel, half 0 or half 1, and are presented just before its slots. The consumer then receives the held slots without their continuation, so the message has no eop, and the next beat starts a new message with sop.
 
 Channels (north edge)
 ---------------------
@@ -286,12 +288,12 @@ Once ``ch_c_valid`` is high it stays high, with data and sideband unchanged, unt
      - reserved
      - 0.
 
-Each channel presents the slots of accepted halves in the order in which the halves were accepted, and within a half in increasing slot position. Beats of a half that was not accepted never appear. A channel whose enable bit is 0 presents no new beat, keeps its slots and goes on in order when it is enabled again. A write that clears an enable bit stops its channel from the accepting edge on. A beat loaded at that edge is still presented. A beat that is already presented stays presented when its channel is disabled.
+Each channel presents the slots of accepted halves in the order in which the halves were accepted, and within a half in increasing slot position. The channels are independent of each other, so there is no order between beats of different channels, even across halves. A consumer that needs an order between two channels must keep it itself. Beats of a half that was not accepted never appear. A channel whose enable bit is 0 presents no new beat, keeps its slots and goes on in order when it is enabled again. A write that clears an enable bit stops its channel from the accepting edge on. A beat loaded at that edge is still presented. A beat that is already presented stays presented when its channel is disabled.
 
 Latency
 ~~~~~~~
 
-A channel is *idle* when every slot of that channel that has been presented to the block earlier has moved, and its ready has been high since. For a half captured at edge ``n`` (``phy_valid`` sampled high at edge ``n``) and accepted, the first beat of each idle channel is presented on that channel after edge ``n + L``, with ``L`` <= 9, and ``L`` = 7 when the block was empty and no other half is captured before that beat is presented. For a held message, ``n`` is the capture edge of the half 1 that completes it. The bound holds at the full input rate, whatever the other channels do.
+A channel is *idle* when every slot of that channel that has been presented to the block earlier, other than held slots, has moved, and its ready has been high since. For a half captured at edge ``n`` (``phy_valid`` sampled high at edge ``n``) and accepted without a credit overrun, the first beat of each idle channel that is enabled from edge ``n`` on is presented on that channel after edge ``n + L``, with ``L`` <= 9, and ``L`` = 7 when the block was empty and no other half is captured before that beat is presented. For a held message, ``n`` is the capture edge of the half 1 that completes it. The bound holds at the full input rate, whatever the other channels do. A channel counts as enabled from edge ``n`` on when its enable bit was set by reset or by a write accepted at edge ``n`` or earlier and no write clears it before the beat is presented. For a channel enabled later the bound does not apply.
 
 Throughput
 ~~~~~~~~~~
@@ -343,7 +345,7 @@ There are two kinds of credit. A channel credit is one entry of that channel's q
 * The block grants a credit of channel ``c`` in a cycle when the credits it has granted and that are not yet spent, plus the queue entries of ``c`` in use, are fewer than the limit of ``c``. An entry or row is in use from the edge at which its half is accepted, so a spent credit moves from one count to the other in a single step. The pool works the same with rows. At most one credit of each kind is granted per cycle.
 * A lower limit takes no credit back. The block grants no more until its count is below the new limit. A higher limit lets it grant more from the next cycle on.
 
-An accepted half that needs a credit that the transmitter does not hold is a credit overrun. It is counted in ``CREDIT_ERRORS`` and dropped: none of its slots is presented, and it advances the tracker like any accepted half. The credits that the transmitter did hold for it are spent, and because the dropped half takes no entry and no row, the grant rule gives them back in the following cycles. The data that was accepted before it is not disturbed.
+An accepted half is a credit overrun when it needs a credit of a kind of which the block has none granted and unspent for it. For this count, a half captured at edge ``n`` can spend a credit whose pulse is loaded at edge ``n + 2`` or earlier, and halves spend their credits in the order of capture. A transmitter that keeps the rules above therefore causes no overrun. Note that a half sent without its credit at most two edges before the pulse that would cover it is taken on that credit, and the next half that the transmitter sends on the same credit is then the overrun. An overrun is counted in ``CREDIT_ERRORS`` and dropped: none of its slots is presented, and it advances the tracker like any accepted half. The credits that the transmitter did hold for it are spent, and because the dropped half takes no entry and no row, the grant rule gives them back in the following cycles. The data that was accepted before it is not disturbed.
 
 AXI4-Lite register port (east edge)
 -----------------------------------
@@ -373,8 +375,8 @@ The slave takes one write and one read at a time, and its ready outputs are regi
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
-     - [9:0] ``E``, [10] ``h``, [12:11] state (0 ``RUN``, 1 ``WAIT_FEC``, 2 ``WAIT_REPLAY``), [13] ``tx_link_ready``.
+     - 0x00002000
+     - [9:0] ``E``, [10] ``h``, [12:11] state (0 ``RUN``, 1 ``WAIT_FEC``, 2 ``WAIT_REPLAY``), [13] ``tx_link_ready``. Shows the ``core_clk`` domain as it is: 0 while that domain is in reset, 0x00002000 from one edge after the end of its reset until traffic moves the tracker. ``cfg_rst_n`` does not change it.
    * - 0x010
      - ``LIMIT_REQ``
      - RW
@@ -433,7 +435,7 @@ The slave takes one write and one read at a time, and its ready outputs are regi
 
 Unused bits read 0. A limit is the largest number of credits of its kind that the transmitter may hold together with the entries or rows in use. The legal range is 2 to 64 for a channel and 2 to 252 for the pool. A write of a field value outside the range stores the nearest legal value (a channel limit field of 0 stores 2, of 100 stores 64), so no traffic that the credits allow can overflow a queue or the buffer. Four rows are kept out of the pool for halves between their row allocation and their verdict.
 
-The counters are 16 bits wide, count in the ``core_clk`` domain, and wrap. A write of any value to a counter (WC) with ``axi_wstrb[0]`` or ``axi_wstrb[1]`` set clears it. A read leaves the counter unchanged. Writes to ``ID`` and ``STATUS`` are ignored and answered ``OKAY``. The clear reaches the counter at the first ``core_clk`` edge that follows the accepting ``cfg_clk`` edge. An event at that same ``core_clk`` edge is lost, and an event at any later edge is counted. A half captured at edge ``n`` counts its events at edge ``n + 3``, and a replay request is counted at the edge after its ``tx_replay`` pulse is loaded. At most one event of each kind is counted per ``core_clk`` edge, and every event is counted, whatever the phase of ``cfg_clk``.
+The counters are 16 bits wide, count in the ``core_clk`` domain, and wrap. A write of any value to a counter (WC) with ``axi_wstrb[0]`` or ``axi_wstrb[1]`` set clears it. A read leaves the counter unchanged. Writes to ``ID`` and ``STATUS`` are ignored and answered ``OKAY``. The clear reaches the counter at the first ``core_clk`` edge that follows the accepting ``cfg_clk`` edge. An event at that same ``core_clk`` edge is lost, and an event at any later edge is counted. A half captured at edge ``n`` counts its events at edge ``n + 3``, but a credit overrun one edge later, at ``n + 4``. A replay request is counted at the edge after its ``tx_replay`` pulse is loaded. At most one event of each kind is counted per ``core_clk`` edge, and every event is counted, whatever the phase of ``cfg_clk``.
 
 Pass-through (west to east)
 ---------------------------
@@ -487,7 +489,7 @@ Test ports (west edge)
    * - ``scan_out``
      - out
      - 16
-     - Chain outputs. 0 in the RTL, where the chains are not yet stitched.
+     - Chain outputs. 0 in the RTL, where the chains are not yet stitched. In the stitched netlist each follows the last flop of its chain in every mode, so it also toggles in functional mode.
 
 Port timing
 -----------
@@ -527,3 +529,5 @@ Port timing
      - ``noc_clk``
      - east
      - 500 ps output delay
+
+Each budget is counted from the mean arrival of its clock at the block's registers of that interface, which the integration notes give for each corner (Clocks). Every input must hold for at least 0 ps after that arrival, and the capture of an output may need no hold time beyond it. The resets are asynchronous and need only their minimum length (Clocks and resets). The test ports are timed in scan shift alone, where every port has 2000 ps outside the block against the tester's 10 ns ``scan_clk``. The tester holds the inputs and ignores the outputs through the shift.
