@@ -320,6 +320,7 @@ module rxl_tb;
   longint cfg_ready_core_edge = -100;
   longint cfg_reset_edge = -100;
   longint cfg_reset_core_edge = -100;
+  longint cfg_end_edge = -100;
   bit cfg_checks_on = 1'b0;
   bit cfg_in_reset = 1'b1;
   bit cfg_readies_off = 1'b0;
@@ -1467,44 +1468,84 @@ module rxl_tb;
   // readies that the slave may show at the next edge
   localparam int RULE_NONE = 0;
   localparam int RULE_DUE = 1;
-  localparam int RULE_EITHER = 2;
+
+  // kinds of edge that set a rule
+  localparam int EDGE_PLAIN = 0;
+  localparam int EDGE_RESPONSE_TAKEN = 1;
+  localparam int EDGE_RESET_END = 2;
+  localparam int EDGE_ABANDONED = 3;
 
   int write_ready_rule = RULE_NONE;
   int read_ready_rule = RULE_NONE;
+  int write_rule_edge = EDGE_PLAIN;
+  int read_rule_edge = EDGE_PLAIN;
   longint write_ready_checks = 0;
   longint read_ready_checks = 0;
   bit write_dropped = 1'b0;
   bit read_dropped = 1'b0;
+  bit write_abandoned = 1'b0;
+  bit read_abandoned = 1'b0;
   longint reset_writes = 0;
   longint reset_reads = 0;
+  longint response_taken_checks = 0;
+  longint reset_end_checks = 0;
+  longint abandoned_waiting_checks = 0;
+  longint abandoned_released_checks = 0;
+  bit ready_rules_required = 1'b0;
 
-  // Allow either outcome when the response leaves at the edge that samples the valid inputs, or at the
-  // end of the reset. The interface specification fixes both, but this checker does not yet hold the
-  // slave to them.
-  function automatic int next_ready_rule(bit valid, bit ready, bit waiting, bit handshake, bit reset_ending);
+  // A response still counts as waiting at the edge at which its ready input takes it, so the readies stay
+  // low after that edge even when it samples the next valid inputs. The end of a cfg reset samples the
+  // valid inputs like any other edge.
+  function automatic int next_ready_rule(bit valid, bit ready, bit waiting, bit handshake, bit reset_ending, output int edge_kind);
+    edge_kind = EDGE_PLAIN;
     if (!valid || ready)
       return RULE_NONE;
-    if (waiting && !handshake)
-      return RULE_NONE;
-    if (waiting || reset_ending)
-      return RULE_EITHER;
-    return RULE_DUE;
+    if (waiting && handshake)
+      edge_kind = EDGE_RESPONSE_TAKEN;
+    else if (reset_ending)
+      edge_kind = EDGE_RESET_END;
+    return waiting ? RULE_NONE : RULE_DUE;
   endfunction
 
-  // Allow either outcome while a response that the assertion abandoned, or a transfer taken after it, may
-  // still count as waiting. The interface specification says that it does, but this checker does not yet
-  // hold the slave to it.
-  function automatic int reset_ready_rule(bit valid, bit ready, bit dropped);
+  // A response that the cfg reset abandoned keeps the readies of its kind low through the first edge at
+  // which its ready input is high. The fourth low sample clears it, after the readies have fallen.
+  function automatic int reset_ready_rule(bit valid, bit ready, bit dropped, bit waiting, output int edge_kind);
+    edge_kind = EDGE_PLAIN;
     if (!valid || ready)
       return RULE_NONE;
-    return dropped ? RULE_EITHER : RULE_DUE;
+    if (dropped)
+      edge_kind = EDGE_ABANDONED;
+    return waiting ? RULE_NONE : RULE_DUE;
   endfunction
 
-  function automatic void check_ready_rule(string names, int rule, bit ready, bit valid);
-    if (ready && rule == RULE_NONE)
+  function automatic string ready_edge_text(int edge_kind);
+    case (edge_kind)
+      EDGE_RESPONSE_TAKEN: return " after the edge that took the response and sampled the next valid inputs";
+      EDGE_RESET_END: return " after the edge that ended the cfg reset";
+      EDGE_ABANDONED: return " after an edge of the cfg reset with an abandoned response";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic void check_ready_rule(string names, int rule, int edge_kind, bit ready, bit valid);
+    case (edge_kind)
+      EDGE_RESPONSE_TAKEN: response_taken_checks++;
+      EDGE_RESET_END: reset_end_checks++;
+      EDGE_ABANDONED:
+        if (rule == RULE_DUE)
+          abandoned_released_checks++;
+        else
+          abandoned_waiting_checks++;
+      default: ;
+    endcase
+    if (ready && rule == RULE_NONE && edge_kind == EDGE_PLAIN)
       fail($sformatf("%s high without its valid inputs at the previous edge, with the readies low and no response waiting", names));
-    if (!ready && rule == RULE_DUE)
+    else if (ready && rule == RULE_NONE)
+      fail($sformatf("%s raised%s, expected low", names, ready_edge_text(edge_kind)));
+    if (!ready && rule == RULE_DUE && edge_kind == EDGE_PLAIN)
       fail($sformatf("%s not raised at the edge after its valid inputs were sampled with no response waiting", names));
+    else if (!ready && rule == RULE_DUE)
+      fail($sformatf("%s not raised%s, expected high", names, ready_edge_text(edge_kind)));
     if (ready && !valid && !cfg_in_reset)
       fail($sformatf("testbench master withdrew its valid inputs before %s", names));
   endfunction
@@ -1533,6 +1574,8 @@ module rxl_tb;
   function automatic void cfg_reset_sample(bit third_low);
     bit write_ready;
     bit read_ready;
+    bit write_waiting;
+    bit read_waiting;
     write_outstanding = 1'b0;
     read_outstanding = 1'b0;
     if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
@@ -1549,18 +1592,29 @@ module rxl_tb;
     end
 
     // readies and handshakes before the readies fall
-    check_ready_rule("awready and wready", write_ready_rule, write_ready, axi_awvalid && axi_wvalid);
-    check_ready_rule("arready", read_ready_rule, read_ready, axi_arvalid);
+    check_ready_rule("awready and wready", write_ready_rule, write_rule_edge, write_ready, axi_awvalid && axi_wvalid);
+    check_ready_rule("arready", read_ready_rule, read_rule_edge, read_ready, axi_arvalid);
+
+    // release an abandoned response after the edge that sees its ready input high
+    write_waiting = write_abandoned;
+    read_waiting = read_abandoned;
+    if (axi_bready === 1'b1)
+      write_abandoned = 1'b0;
+    if (axi_rready === 1'b1)
+      read_abandoned = 1'b0;
+
     if (read_ready && axi_arvalid) begin
       read_accept_edge = cfg_edge;
       read_accept_core_edge = core_edge;
       read_dropped = 1'b1;
+      read_abandoned = 1'b1;
       reset_reads++;
     end
     if (write_ready && axi_awvalid && axi_wvalid) begin
       write_accept_edge = cfg_edge;
       write_accept_core_edge = core_edge;
       write_dropped = 1'b1;
+      write_abandoned = 1'b1;
       reset_writes++;
       apply_write(axi_awaddr, axi_wdata, axi_wstrb);
     end
@@ -1568,9 +1622,11 @@ module rxl_tb;
       cfg_readies_off = 1'b1;
       write_ready_rule = RULE_NONE;
       read_ready_rule = RULE_NONE;
+      write_rule_edge = EDGE_PLAIN;
+      read_rule_edge = EDGE_PLAIN;
     end else begin
-      write_ready_rule = reset_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_dropped);
-      read_ready_rule = reset_ready_rule(axi_arvalid, read_ready, read_dropped);
+      write_ready_rule = reset_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_dropped, write_waiting, write_rule_edge);
+      read_ready_rule = reset_ready_rule(axi_arvalid, read_ready, read_dropped, read_waiting, read_rule_edge);
     end
   endfunction
 
@@ -1598,6 +1654,8 @@ module rxl_tb;
         cfg_in_reset = 1'b1;
         write_dropped = write_outstanding;
         read_dropped = read_outstanding;
+        write_abandoned = write_outstanding;
+        read_abandoned = read_outstanding;
       end
       if (cfg_low_count < 4)
         cfg_low_count++;
@@ -1609,6 +1667,8 @@ module rxl_tb;
         cfg_held = 1'b1;
         cfg_reset_edge = cfg_edge;
         cfg_reset_core_edge = core_edge;
+        write_abandoned = 1'b0;
+        read_abandoned = 1'b0;
         shadow_cfg_reset();
       end
     end else begin
@@ -1619,6 +1679,7 @@ module rxl_tb;
           cfg_in_reset = 1'b0;
           cfg_readies_off = 1'b0;
           cfg_held = 1'b0;
+          cfg_end_edge = cfg_edge;
           write_dropped = 1'b0;
           read_dropped = 1'b0;
           reset_ending = 1'b1;
@@ -1655,7 +1716,7 @@ module rxl_tb;
     if (axi_awready !== axi_wready)
       fail("awready and wready were not raised together");
     write_ready = axi_awready === 1'b1 && axi_wready === 1'b1;
-    check_ready_rule("awready and wready", write_ready_rule, write_ready, axi_awvalid && axi_wvalid);
+    check_ready_rule("awready and wready", write_ready_rule, write_rule_edge, write_ready, axi_awvalid && axi_wvalid);
     aw_handshake = axi_awvalid && axi_awready;
     w_handshake = axi_wvalid && axi_wready;
 
@@ -1682,7 +1743,7 @@ module rxl_tb;
 
     // read ready, raised for one cycle
     read_ready = axi_arready === 1'b1;
-    check_ready_rule("arready", read_ready_rule, read_ready, axi_arvalid);
+    check_ready_rule("arready", read_ready_rule, read_rule_edge, read_ready, axi_arvalid);
     ar_handshake = axi_arvalid && axi_arready;
     if (ar_handshake) begin
       if (read_waiting && !r_handshake)
@@ -1697,7 +1758,7 @@ module rxl_tb;
       read_expected_response = register_mapped(axi_araddr) ? 2'b00 : 2'b10;
       axi_araddr_held = axi_araddr;
     end
-    read_ready_rule = next_ready_rule(axi_arvalid, read_ready, read_waiting, r_handshake, reset_ending);
+    read_ready_rule = next_ready_rule(axi_arvalid, read_ready, read_waiting, r_handshake, reset_ending, read_rule_edge);
 
     // write acceptance
     if (aw_handshake && w_handshake) begin
@@ -1711,7 +1772,7 @@ module rxl_tb;
       write_expected_response = register_mapped(axi_awaddr) ? 2'b00 : 2'b10;
       apply_write(axi_awaddr, axi_wdata, axi_wstrb);
     end
-    write_ready_rule = next_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_waiting, b_handshake, reset_ending);
+    write_ready_rule = next_ready_rule(axi_awvalid && axi_wvalid, write_ready, write_waiting, b_handshake, reset_ending, write_rule_edge);
   endfunction
 
   always @(posedge cfg_clk) begin : cfg_monitor
@@ -2092,6 +2153,11 @@ module rxl_tb;
                      held_latency_checks, empty_latency_checks, latency_worst));
     note($sformatf("%0d writes and %0d reads accepted at the edge after their readies were raised", write_ready_checks,
                    read_ready_checks));
+    note($sformatf("ready rule checked %0d times after a response was taken, %0d after the end of a cfg reset and %0d after a cfg reset edge with an abandoned response (%0d still waiting, %0d released)",
+                   response_taken_checks, reset_end_checks, abandoned_waiting_checks + abandoned_released_checks, abandoned_waiting_checks,
+                   abandoned_released_checks));
+    if (ready_rules_required && (response_taken_checks == 0 || reset_end_checks == 0 || abandoned_waiting_checks == 0 || abandoned_released_checks == 0))
+      fail("the AXI4-Lite ready rule was not checked after every kind of edge, or not with both outcomes for an abandoned response");
     if (axi_drop_checks != 0)
       note($sformatf("%0d cfg_rst_n assertions checked for the AXI4-Lite outputs, %0d of them with a response and %0d with a ready high",
                      axi_drop_checks, axi_drop_high, axi_ready_high));
@@ -3794,6 +3860,9 @@ module rxl_tb;
     repeat (3) @(posedge cfg_clk);
     restore_defaults();
 
+    abandoned_response_rounds();
+    expect_register(ADDRESS_CTRL, 32'hF);
+
     note("phase: counter clear against a CRC event");
     for (int offset = -10; offset <= 4; offset++) begin
       longint clear_edge;
@@ -3837,6 +3906,181 @@ module rxl_tb;
       if (i > 0 && results[i] != results[i - 1])
         note($sformatf("events of halves captured %0d or more edges after the clear edge are counted", i - 10));
     finish_test();
+  endtask
+
+  // responses abandoned by a cfg reset
+
+  // Present a write and a read, and the next of each kind at the falling core_clk edge after each
+  // handshake, with cfg_rst_n asserted after cfg_clk edge assert_edge. bready and rready are high
+  // throughout when low_edges is 0. Otherwise they are raised after the first low_edges low samples, or
+  // when low_edges is negative, one edge after the second transfer of their kind is taken.
+  task automatic abandoned_response_round(bit taken_in_reset, int low_edges, bit keep);
+    bit [11:0] write_addresses[3];
+    bit [31:0] write_values[3];
+    bit [11:0] read_addresses[3];
+    longint write_taken[3];
+    longint read_taken[3];
+    longint expected[3];
+    int write_next;
+    int read_next;
+    bit write_now;
+    bit read_now;
+    longint first_edge;
+    longint assert_edge;
+    longint first_low;
+    real delay;
+    int cycles;
+    string ready_text;
+    string taken_text;
+
+    write_addresses = '{ADDRESS_LIMIT + 12'hC, ADDRESS_POOL, ADDRESS_LIMIT + 12'hC};
+    write_values = '{32'd64, 32'd252, 32'd64};
+    read_addresses = '{12'h000, ADDRESS_CTRL, 12'h000};
+    write_taken = '{-1, -1, -1};
+    read_taken = '{-1, -1, -1};
+    write_next = 0;
+    read_next = 0;
+
+    // start from an idle port
+    while (write_outstanding || read_outstanding || cfg_in_reset || !cfg_rst_n)
+      @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+    first_edge = cfg_edge + 1;
+    assert_edge = taken_in_reset ? first_edge : first_edge + 1 + (low_edges == 0 ? 0 : 1 + random_below(2));
+    first_low = assert_edge + 1;
+
+    // present the first write and read
+    axi_bready = low_edges == 0;
+    axi_rready = low_edges == 0;
+    axi_awaddr = write_addresses[0];
+    axi_wdata = write_values[0];
+    axi_wstrb = 4'hF;
+    axi_araddr = read_addresses[0];
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_arvalid = 1'b1;
+
+    fork
+      begin
+        while (cfg_edge < assert_edge)
+          @(posedge cfg_clk);
+        delay = assert_delay(2);
+        #(delay * 1ns);
+        assert_cfg_port();
+        cycles = 4 + random_below(3);
+        #((2 * cycles * period_ns - 0.001) * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        while ((axi_awvalid || axi_arvalid) && cfg_edge < first_low + 40) begin
+          @(posedge cfg_clk);
+          write_now = axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1;
+          read_now = axi_arvalid && axi_arready === 1'b1;
+          @(negedge core_clk);
+
+          // present the next transfer of each kind that was taken
+          if (write_now) begin
+            write_taken[write_next] = cfg_edge;
+            write_next++;
+            if (write_next < 3) begin
+              axi_awaddr = write_addresses[write_next];
+              axi_wdata = write_values[write_next];
+            end else begin
+              axi_awvalid = 1'b0;
+              axi_wvalid = 1'b0;
+            end
+          end
+          if (read_now) begin
+            read_taken[read_next] = cfg_edge;
+            read_next++;
+            if (read_next < 3) begin
+              axi_araddr = read_addresses[read_next];
+            end else begin
+              axi_arvalid = 1'b0;
+            end
+          end
+
+          // withdraw the valid inputs of a master reset with the slave
+          if (!keep && cfg_edge >= first_low) begin
+            axi_awvalid = 1'b0;
+            axi_wvalid = 1'b0;
+            axi_arvalid = 1'b0;
+          end
+
+          // raise bready and rready
+          if (low_edges > 0 && cfg_edge == first_low + low_edges - 1) begin
+            axi_bready = 1'b1;
+            axi_rready = 1'b1;
+          end
+          if (low_edges < 0 && write_next >= 2 && cfg_edge == write_taken[1] + 1)
+            axi_bready = 1'b1;
+          if (low_edges < 0 && read_next >= 2 && cfg_edge == read_taken[1] + 1)
+            axi_rready = 1'b1;
+        end
+      end
+    join
+    while (cfg_in_reset || !cfg_rst_n)
+      @(posedge cfg_clk);
+    @(negedge core_clk);
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    if (write_outstanding || read_outstanding)
+      fail("a response of the abandoned response round was never taken");
+
+    // The second transfers are taken at the third low sample only when the first responses were released
+    // at the first one. A response taken at cfg_end_edge + 1 leaves at the next edge, or one edge later
+    // when its ready input is still low, and the third transfers follow two edges after that.
+    expected[0] = first_edge + 1;
+    if (!keep) begin
+      expected[1] = -1;
+      expected[2] = -1;
+    end else if (!taken_in_reset && low_edges == 0) begin
+      expected[1] = first_low + 2;
+      expected[2] = cfg_end_edge + 1;
+    end else begin
+      expected[1] = cfg_end_edge + 1;
+      expected[2] = cfg_end_edge + (low_edges < 0 ? 5 : 4);
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (write_taken[i] != expected[i])
+        fail($sformatf("write %0d of the round taken at cfg edge %0d, expected %0d (first low sample %0d, end of the reset %0d)", i + 1,
+                       write_taken[i], expected[i], first_low, cfg_end_edge));
+      if (read_taken[i] != expected[i])
+        fail($sformatf("read %0d of the round taken at cfg edge %0d, expected %0d (first low sample %0d, end of the reset %0d)", i + 1,
+                       read_taken[i], expected[i], first_low, cfg_end_edge));
+    end
+    if (low_edges == 0)
+      ready_text = "bready and rready high";
+    else if (low_edges == 1)
+      ready_text = "bready and rready low at the first low sample";
+    else if (low_edges > 1)
+      ready_text = $sformatf("bready and rready low at the first %0d low samples", low_edges);
+    else
+      ready_text = "bready and rready low through the reset";
+    if (keep)
+      taken_text = $sformatf("transfers taken at %0d, %0d and %0d", write_taken[0], write_taken[1], write_taken[2]);
+    else
+      taken_text = $sformatf("first transfers taken at %0d, the next withdrawn", write_taken[0]);
+    note($sformatf("%s master, first transfers taken %s, %s: first low sample at cfg edge %0d, end at %0d, %s",
+                   choose_text(keep, "keeping", "dropping"), choose_text(taken_in_reset, "at the first low sample", "before the assertion"),
+                   ready_text, first_low, cfg_end_edge, taken_text));
+  endtask
+
+  task automatic abandoned_response_rounds();
+    int keeping[6];
+    int dropping[3];
+    ready_rules_required = 1'b1;
+    keeping = '{0, 1, 2, -1, 0, -1};
+    dropping = '{0, 1, -1};
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("phase: responses abandoned by a cfg reset, with the next write and read presented, pass %0d", pass + 1));
+      foreach (keeping[i])
+        abandoned_response_round(i >= 4, keeping[i], 1'b1);
+      foreach (dropping[i])
+        abandoned_response_round(1'b0, dropping[i], 1'b0);
+    end
   endtask
 
   // resets in mid-traffic
@@ -4122,6 +4366,7 @@ module rxl_tb;
     wait_quiet(1'b1);
     check_counters("after the cfg resets");
     traffic_mode = MODE_OFF;
+    abandoned_response_rounds();
     cfg_reset_edges();
     check_counters("after the cfg reset edges");
     finish_test();
