@@ -162,7 +162,7 @@ The interface specification was later compared with the RTL's behaviour at the p
      - A write response waits at a ``cfg_rst_n`` assertion with ``axi_bready`` low, and the master presents its next write before the third edge. The specification did not say whether the readies rise (read).
      - medium
      - An abandoned response counts as waiting through the first edge at which its ready input is high, and at most until the fourth edge.
-     - Not yet held by the bench, which accepts either outcome there.
+     - Bench ``test=registers`` and ``test=reset_cfg``: responses abandoned by a cfg reset, with the readies checked at every edge (52 checks per run).
    * - IR-3
      - ``LIMIT_REQ`` is raised while every ``req`` credit is spent. A ``req`` half sent one or two edges before the new pulse is delivered, and the next half, which the transmitter sends on that pulse, is dropped and counted, against "a credit that the transmitter does not hold".
      - medium
