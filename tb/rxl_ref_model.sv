@@ -43,6 +43,23 @@ package rxl_ref_pkg;
     bit         from_empty;
   } channel_beat_t;
 
+  typedef struct packed {
+    bit [9:0] seq;
+    longint   load_edge;
+    bit       timeout;
+  } pulse_t;
+
+  typedef struct packed {
+    phy_beat_t         beat;
+    longint            capture;
+    bit [CHANNELS-1:0] idle;
+    bit                block_empty;
+  } pending_half_t;
+
+  localparam int COUNTERS = 6;
+  localparam int COUNTER_CREDIT = 5;
+  localparam int RECENT_EVENTS = 8;
+
   // CRC-32 over {type, half, seq, data}, most significant bit first
   function automatic bit [31:0] half_crc(bit payload, bit half, bit [9:0] seq, bit [1023:0] data);
     bit [1035:0] message;
@@ -100,10 +117,18 @@ package rxl_ref_pkg;
     longint refunded[CHANNELS];
     longint refunded_pool;
 
+    // count edges of the latest events and the edge that the latest clear reached
+    longint recent_events[COUNTERS][$];
+    longint clear_reach[COUNTERS];
+
+    // accepted halves whose credits are not yet settled, in capture order
+    pending_half_t pending[$];
+    longint overrun_captures[$];
+
     // expected outputs
     channel_beat_t expected[CHANNELS][$];
-    bit [9:0] acks[$];
-    bit [9:0] replay_requests[$];
+    pulse_t acks[$];
+    pulse_t replay_requests[$];
 
     // row and replay numbering
     longint rows_accepted;
@@ -134,6 +159,12 @@ package rxl_ref_pkg;
       end
       acks.delete();
       replay_requests.delete();
+      pending.delete();
+      overrun_captures.delete();
+      for (int i = 0; i < COUNTERS; i++) begin
+        recent_events[i].delete();
+        clear_reach[i] = -1000;
+      end
     endfunction
 
     function bit [31:0] status(bit link_ready);
@@ -152,16 +183,37 @@ package rxl_ref_pkg;
       endcase
     endfunction
 
-    function void clear_counter(int index);
+    local function void set_counter(int index, bit [15:0] value);
       case (index)
-        0: crc_errors = '0;
-        1: uncorrectable_beats = '0;
-        2: replays = '0;
-        3: discards = '0;
-        4: sequence_errors = '0;
-        5: credit_errors = '0;
+        0: crc_errors = value;
+        1: uncorrectable_beats = value;
+        2: replays = value;
+        3: discards = value;
+        4: sequence_errors = value;
+        5: credit_errors = value;
         default: ;
       endcase
+    endfunction
+
+    // An event counts at its own edge. A clear that reached the counter at that edge or later removes it.
+    local function void count_event(int index, longint count_edge);
+      if (count_edge <= clear_reach[index])
+        return;
+      set_counter(index, counter(index) + 16'd1);
+      recent_events[index].push_back(count_edge);
+      if (recent_events[index].size() > RECENT_EVENTS)
+        void'(recent_events[index].pop_front());
+    endfunction
+
+    // clear a counter at the core_clk edge that the clear reaches
+    function void clear_counter(int index, longint reach_edge);
+      int kept;
+      kept = 0;
+      foreach (recent_events[index][i])
+        if (recent_events[index][i] > reach_edge)
+          kept++;
+      set_counter(index, 16'(kept));
+      clear_reach[index] = reach_edge;
     endfunction
 
     function void grant(int channel);
@@ -186,18 +238,23 @@ package rxl_ref_pkg;
       return 1'b1;
     endfunction
 
-    // replay after 64 cycles without a beat in WAIT_FEC
-    function void fec_timeout();
+    // replay when no beat follows the last one within 64 edges in WAIT_FEC
+    function void fec_timeout(longint last_beat);
       if (state == STATE_WAIT_FEC) begin
-        request_replay();
+        request_replay(last_beat + 66, 1'b1);
         state = STATE_WAIT_REPLAY;
       end
     endfunction
 
-    local function void request_replay();
-      replays++;
+    // The request is counted one edge after its pulse is loaded.
+    local function void request_replay(longint load_edge, bit timeout = 1'b0);
+      pulse_t pulse;
+      count_event(2, load_edge + 1);
       replay_requests_total++;
-      replay_requests.push_back(expected_flit);
+      pulse.seq = expected_flit;
+      pulse.load_edge = load_edge;
+      pulse.timeout = timeout;
+      replay_requests.push_back(pulse);
     endfunction
 
     local function void advance();
@@ -211,15 +268,17 @@ package rxl_ref_pkg;
       bit at;
       bit ahead;
       bit accept;
+      longint count_edge;
+      count_edge = capture + 3;
 
       // uncorrectable report
       if (beat.uncorrectable) begin
-        uncorrectable_beats++;
+        count_event(1, count_edge);
         if (state == STATE_WAIT_FEC) begin
-          request_replay();
+          request_replay(capture + 2);
           state = STATE_WAIT_REPLAY;
         end else if (state == STATE_WAIT_REPLAY) begin
-          request_replay();
+          request_replay(capture + 2);
         end
         return OUTCOME_UNCORRECTABLE;
       end
@@ -227,11 +286,11 @@ package rxl_ref_pkg;
       // CRC failure
       pass = half_crc(beat.payload, beat.half, beat.seq, beat.data) == beat.crc;
       if (!pass) begin
-        crc_errors++;
+        count_event(0, count_edge);
         if (!beat.fec) begin
           state = STATE_WAIT_FEC;
         end else begin
-          request_replay();
+          request_replay(capture + 2);
           state = STATE_WAIT_REPLAY;
         end
         return OUTCOME_BAD_CRC;
@@ -247,8 +306,8 @@ package rxl_ref_pkg;
           if (at) begin
             accept = 1'b1;
           end else if (ahead) begin
-            sequence_errors++;
-            request_replay();
+            count_event(4, count_edge);
+            request_replay(capture + 2);
             state = STATE_WAIT_REPLAY;
             return OUTCOME_SEQUENCE_ERROR;
           end
@@ -256,11 +315,11 @@ package rxl_ref_pkg;
         STATE_WAIT_FEC: begin
           if (!beat.fec) begin
             if (beat.seq != expected_flit) begin
-              request_replay();
+              request_replay(capture + 2);
               state = STATE_WAIT_REPLAY;
             end
           end else if (ahead) begin
-            request_replay();
+            request_replay(capture + 2);
             state = STATE_WAIT_REPLAY;
           end else begin
             accept = at;
@@ -277,18 +336,95 @@ package rxl_ref_pkg;
       endcase
 
       if (!accept) begin
-        discards++;
+        count_event(3, count_edge);
         return OUTCOME_DISCARDED;
       end
 
       // accepted
       advance();
-      if (beat.half)
-        acks.push_back(beat.seq);
-      return deliver(beat, capture, idle, block_empty);
+      if (beat.half) begin
+        pulse_t pulse;
+        pulse.seq = beat.seq;
+        pulse.load_edge = capture + 2;
+        pulse.timeout = 1'b0;
+        acks.push_back(pulse);
+      end
+      if (needs(beat) != 0) begin
+        pending_half_t half;
+        half.beat = beat;
+        half.capture = capture;
+        half.idle = idle;
+        half.block_empty = block_empty;
+        pending.push_back(half);
+        settle(capture);
+      end
+      return OUTCOME_ACCEPTED;
     endfunction
 
-    local function outcome_t deliver(phy_beat_t beat, longint capture, bit [CHANNELS-1:0] idle, bit block_empty);
+    // channels with a valid slot in a payload half
+    function bit [CHANNELS-1:0] needs(phy_beat_t beat);
+      bit [7:0] header;
+      bit [CHANNELS-1:0] present;
+      present = '0;
+      if (!beat.payload)
+        return present;
+      for (int k = 0; k < SLOTS; k++) begin
+        header = slot_header(beat.data, k);
+        if (header[0])
+          present[header[2:1]] = 1'b1;
+      end
+      return present;
+    endfunction
+
+    // Settle the credits of pending halves in capture order, with the pulses sampled up to edge now. A half
+    // captured at n may still spend a pulse loaded at n + 2, which is sampled at n + 3, so it is an overrun
+    // only when it is still short of a credit at that edge.
+    function void settle(longint now);
+      while (pending.size() != 0) begin
+        pending_half_t half;
+        bit [CHANNELS-1:0] present;
+        bit short;
+        half = pending[0];
+        present = needs(half.beat);
+        short = granted_pool < 1;
+        for (int c = 0; c < CHANNELS; c++)
+          if (present[c] && granted[c] < 1)
+            short = 1'b1;
+        if (short && now < half.capture + 3)
+          return;
+        void'(pending.pop_front());
+
+        // overrun: spend whatever the transmitter held for the dropped half
+        if (short) begin
+          count_event(COUNTER_CREDIT, half.capture + 4);
+          overrun_captures.push_back(half.capture);
+          if (granted_pool > 0) begin
+            granted_pool--;
+            refunded_pool++;
+          end
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (present[c] && granted[c] > 0) begin
+              granted[c]--;
+              refunded[c]++;
+            end
+          end
+          continue;
+        end
+
+        // delivered: later pending halves did not find these channels idle
+        granted_pool--;
+        for (int c = 0; c < CHANNELS; c++)
+          if (present[c])
+            granted[c]--;
+        foreach (pending[i]) begin
+          pending[i].idle &= ~present;
+          pending[i].block_empty = 1'b0;
+        end
+        deliver(half.beat, half.capture, half.idle, half.block_empty);
+      end
+    endfunction
+
+    local function void deliver(phy_beat_t beat, longint capture, bit [CHANNELS-1:0] idle, bit block_empty);
       bit [SLOTS-1:0] valid;
       int owner[SLOTS];
       bit [CHANNELS-1:0] present;
@@ -299,9 +435,6 @@ package rxl_ref_pkg;
       int index[CHANNELS];
       bit [CHANNELS-1:0] had_waiting;
       channel_beat_t entry;
-
-      if (!beat.payload)
-        return OUTCOME_ACCEPTED;
 
       // slot decode
       present = '0;
@@ -327,47 +460,15 @@ package rxl_ref_pkg;
             last_eop[owner[k]] = k;
         end
       end
-      if (present == '0)
-        return OUTCOME_ACCEPTED;
 
-      // credit check
-      begin
-        bit overrun;
-        overrun = granted_pool < 1;
-        for (int c = 0; c < CHANNELS; c++)
-          if (present[c] && granted[c] < 1)
-            overrun = 1'b1;
-
-        // spend whatever the transmitter held for the dropped half
-        if (overrun) begin
-          credit_errors++;
-          if (granted_pool > 0) begin
-            granted_pool--;
-            refunded_pool++;
-          end
-          for (int c = 0; c < CHANNELS; c++) begin
-            if (present[c] && granted[c] > 0) begin
-              granted[c]--;
-              refunded[c]++;
-            end
-          end
-          return OUTCOME_OVERRUN;
-        end
-        granted_pool--;
-        for (int c = 0; c < CHANNELS; c++)
-          if (present[c])
-            granted[c]--;
-      end
-
-      // half 1 releases the held slots of its channels
-      if (beat.half) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          if (present[c]) begin
-            foreach (expected[c][i]) begin
-              if (expected[c][i].waiting) begin
-                expected[c][i].waiting = 1'b0;
-                expected[c][i].release_edge = capture;
-              end
+      // Release held slots ahead of the next delivered half with a slot of their channel. That is half 1 of
+      // their flit, or a later half when that half 1 was an overrun.
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (present[c]) begin
+          foreach (expected[c][i]) begin
+            if (expected[c][i].waiting) begin
+              expected[c][i].waiting = 1'b0;
+              expected[c][i].release_edge = capture;
             end
           end
         end
@@ -414,7 +515,6 @@ package rxl_ref_pkg;
       end
 
       rows_accepted++;
-      return OUTCOME_ACCEPTED;
     endfunction
 
   endclass

@@ -15,6 +15,7 @@ module rxl_tb;
   localparam bit [1:0] FEC_NONE = 2'd0;
   localparam bit [1:0] FEC_CORRECTED = 2'd1;
   localparam bit [1:0] FEC_UNCORRECTABLE = 2'd2;
+  localparam bit [1:0] FEC_UNCORRECTABLE_OTHER = 2'd3;
   localparam bit [31:0] ID_VALUE = 32'h52584C01;
 
   localparam int MODE_OFF = 0;
@@ -333,7 +334,7 @@ module rxl_tb;
   int shadow_limit_old[5] = '{64, 64, 64, 64, 252};
   longint limit_from[5] = '{0, 0, 0, 0, 0};
   longint limit_until[5] = '{0, 0, 0, 0, 0};
-  longint enable_change_edge[4] = '{-1, -1, -1, -1};
+  longint enable_changes[4][$];
   bit [3:0] shadow_enable = 4'hF;
   bit [3:0] shadow_enable_old = 4'hF;
   longint enable_from = 0;
@@ -355,8 +356,19 @@ module rxl_tb;
     return shadow_enable_old[channel];
   endfunction
 
-  function automatic bit enable_settled(int channel);
-    return shadow_enable[channel] && shadow_enable_old[channel] || shadow_enable[channel] && core_edge >= enable_until + 4;
+  // The enable bits start at 1 and every recorded change flips one. A channel is enabled from edge n on
+  // when its bit is 1 after the writes accepted up to n and no write clears it up to the edge given, which
+  // is the edge before the beat is loaded.
+  function automatic bit enabled_from(int channel, longint start, longint last);
+    int changes;
+    changes = 0;
+    foreach (enable_changes[channel][i]) begin
+      if (enable_changes[channel][i] > start && enable_changes[channel][i] <= last)
+        return 1'b0;
+      if (enable_changes[channel][i] <= start)
+        changes++;
+    end
+    return changes % 2 == 0;
   endfunction
 
   function automatic void set_limit(int index, int value, longint from, longint settle);
@@ -370,7 +382,7 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       shadow_enable_old[c] = enable_allows(c);
       if (value[c] != shadow_enable[c])
-        enable_change_edge[c] = core_edge;
+        enable_changes[c].push_back(core_edge);
     end
     shadow_enable = value;
     enable_from = from;
@@ -421,7 +433,15 @@ module rxl_tb;
   bit [9:0] ack_history[$];
   bit [9:0] replay_history[$];
   longint timeout_request = -1;
-  longint timeout_last_beat = 0;
+  longint acks_on_edge = 0;
+  longint replays_on_edge = 0;
+  longint timeout_replays_on_edge = 0;
+  longint overrun_edges[$];
+  longint payload_captures[$];
+  longint last_replay_load = -1;
+  longint held_presented[4] = '{-1, -1, -1, -1};
+  longint held_released[4] = '{-1, -1, -1, -1};
+  int status_reset_checks = 0;
   longint stall_cycles[4] = '{0, 0, 0, 0};
   longint channel_full_edge[5] = '{-1, -1, -1, -1, -1};
   bit rogue_halves = 1'b0;
@@ -473,6 +493,7 @@ module rxl_tb;
   int traffic_mode = MODE_OFF;
   longint tx_first_capture_after_link = -1;
   bit tx_hold_replays = 1'b0;
+  bit tx_exact = 1'b0;
 
   // random traffic settings
   int random_fill = 90;
@@ -714,6 +735,9 @@ module rxl_tb;
     end else if (plan.fec_mode == FEC_UNCORRECTABLE) begin
       entry.beat = uncorrectable_beat(flit.seq);
       copies.push_back(entry);
+    end else if (plan.fec_mode == FEC_UNCORRECTABLE_OTHER) begin
+      entry.beat = uncorrectable_beat(flit.seq + 10'(1 + random_below(1022)));
+      copies.push_back(entry);
     end
     foreach (copies[i])
       tx_send_queue.push_back(copies[i]);
@@ -848,10 +872,11 @@ module rxl_tb;
     return tx_send_queue.size() == 0 && tx_script.size() == 0 && !tx_pending_valid && tx_replay_cursor < 0;
   endfunction
 
-  // Keep beats six cycles clear of the WAIT_FEC timeout. The specification leaves open on which of
-  // neighbouring edges the 64th cycle without a beat is counted.
+  // Keep scripted and random beats six cycles clear of the WAIT_FEC timeout, so that a timeout is never
+  // half taken. The replay run places beats at the 64th and 65th edge itself with tx_exact.
   function automatic bit near_timeout(longint capture);
-    return model.state == STATE_WAIT_FEC && capture - last_capture_edge >= FEC_TIMEOUT - 6 && capture - last_capture_edge <= FEC_TIMEOUT + 8;
+    return !tx_exact && model.state == STATE_WAIT_FEC && capture - last_capture_edge >= FEC_TIMEOUT - 6
+           && capture - last_capture_edge <= FEC_TIMEOUT + 8;
   endfunction
 
   // drive the PHY bus between rising edges
@@ -1126,6 +1151,7 @@ module rxl_tb;
   endfunction
 
   function automatic void check_credits();
+    longint freeable;
     for (int c = 0; c < CHANNELS; c++) begin
       if (tx_credit[c]) begin
         grants[c]++;
@@ -1136,13 +1162,9 @@ module rxl_tb;
           channel_full_edge[c] = core_edge;
         model.grant(c);
         tx_holds[c]++;
-        if (grants[c] - returns[c] - model.refunded[c] > limit_for_check(c))
-          fail($sformatf("channel %0d credit beyond its limit: %0d granted, %0d returned, %0d spent by overruns, limit %0d", c, grants[c],
-                         returns[c], model.refunded[c], limit_for_check(c)));
       end
     end
     if (tx_pool_credit) begin
-      longint freeable;
       pool_grants++;
       last_grant[4] = core_edge;
       if (watch_from >= 0 && core_edge >= watch_from && first_grant[4] < 0)
@@ -1151,42 +1173,92 @@ module rxl_tb;
         channel_full_edge[4] = core_edge;
       model.grant_pool();
       tx_pool_holds++;
+    end
+
+    // settle the halves that these pulses may still cover, then hold the grants to the limits
+    settle_credits();
+    for (int c = 0; c < CHANNELS; c++)
+      if (tx_credit[c] && grants[c] - returns[c] - model.refunded[c] > limit_for_check(c))
+        fail($sformatf("channel %0d credit beyond its limit: %0d granted, %0d returned, %0d spent by overruns, limit %0d", c, grants[c],
+                       returns[c], model.refunded[c], limit_for_check(c)));
+    if (tx_pool_credit) begin
       freeable = rows_freeable() + model.refunded_pool;
       if (pool_grants - freeable > limit_for_check(4))
         fail($sformatf("pool credit beyond its limit: %0d granted, at most %0d rows freed, limit %0d", pool_grants, freeable, limit_for_check(4)));
     end
   endfunction
 
+  function automatic void settle_credits();
+    model.settle(core_edge);
+    while (model.overrun_captures.size() != 0) begin
+      longint capture;
+      capture = model.overrun_captures.pop_front();
+      outcome_count[OUTCOME_ACCEPTED]--;
+      outcome_count[OUTCOME_OVERRUN]++;
+      overrun_edges.push_back(capture);
+      if (core_edge >= trace_from && core_edge <= trace_to)
+        $display("trace %0d: half captured at %0d is a credit overrun", core_edge, capture);
+    end
+  endfunction
+
+  // A pulse loaded at edge L is sampled here at L + 1.
   function automatic void check_pulses();
     if (tx_ack) begin
       if (model.acks.size() == 0) begin
         fail($sformatf("tx_ack for flit %0d that was not completed", tx_ack_seq));
       end else begin
-        bit [9:0] expected;
+        pulse_t expected;
         expected = model.acks.pop_front();
-        if (tx_ack_seq !== expected)
-          fail($sformatf("tx_ack_seq %0d, expected %0d", tx_ack_seq, expected));
+        if (tx_ack_seq !== expected.seq)
+          fail($sformatf("tx_ack_seq %0d, expected %0d", tx_ack_seq, expected.seq));
+        if (core_edge - 1 != expected.load_edge)
+          fail($sformatf("tx_ack for flit %0d loaded at edge %0d, expected %0d, two edges after its half 1", expected.seq,
+                         core_edge - 1, expected.load_edge));
+        else
+          acks_on_edge++;
       end
       ack_history.push_back(tx_ack_seq);
       tx_ack_flit(tx_ack_seq);
     end
+    while (model.acks.size() != 0 && model.acks[0].load_edge < core_edge) begin
+      fail($sformatf("no tx_ack for flit %0d at edge %0d, two edges after its half 1", model.acks[0].seq, model.acks[0].load_edge));
+      void'(model.acks.pop_front());
+    end
+
     if (tx_replay) begin
       if (model.replay_requests.size() == 0) begin
         fail($sformatf("tx_replay from flit %0d that the model did not request", tx_replay_seq));
       end else begin
-        bit [9:0] expected;
+        pulse_t expected;
         expected = model.replay_requests.pop_front();
         replay_pops++;
-        if (tx_replay_seq !== expected)
-          fail($sformatf("tx_replay_seq %0d, expected %0d", tx_replay_seq, expected));
-        if (replay_pops == timeout_request) begin
-          if (core_edge < timeout_last_beat + FEC_TIMEOUT + 1)
-            fail($sformatf("timeout replay sampled at %0d, last beat at %0d", core_edge, timeout_last_beat));
+        if (tx_replay_seq !== expected.seq)
+          fail($sformatf("tx_replay_seq %0d, expected %0d", tx_replay_seq, expected.seq));
+        if (core_edge - 1 != expected.load_edge)
+          fail($sformatf("%s replay of flit %0d loaded at edge %0d, expected %0d", choose_text(expected.timeout, "timeout", "beat"),
+                         expected.seq, core_edge - 1, expected.load_edge));
+        else if (expected.timeout)
+          timeout_replays_on_edge++;
+        else
+          replays_on_edge++;
+        if (replay_pops == timeout_request)
           timeout_request = -1;
-        end
       end
+      last_replay_load = core_edge - 1;
       replay_history.push_back(tx_replay_seq);
       tx_replay_request(tx_replay_seq);
+    end
+    while (model.replay_requests.size() != 0 && model.replay_requests[0].load_edge < core_edge) begin
+      if (model.replay_requests[0].timeout)
+        fail($sformatf("no timeout replay of flit %0d at edge %0d, 66 edges after the last beat", model.replay_requests[0].seq,
+                       model.replay_requests[0].load_edge));
+      else
+        fail($sformatf("no tx_replay of flit %0d at edge %0d, two edges after its beat", model.replay_requests[0].seq,
+                       model.replay_requests[0].load_edge));
+      void'(model.replay_requests.pop_front());
+      replay_pops++;
+      if (replay_pops == timeout_request)
+        timeout_request = -1;
     end
   endfunction
 
@@ -1231,10 +1303,14 @@ module rxl_tb;
       if (channel_data[c] !== head.data || channel_side[c] !== head.side)
         fail($sformatf("channel %0d beat mismatch: side %h expected %h, data %h expected %h", c, channel_side[c], head.side, channel_data[c], head.data));
       if (head.waiting)
-        fail($sformatf("channel %0d presented a held beat before half 1 of its flit was accepted", c));
+        fail($sformatf("channel %0d presented a held beat before the next accepted half with a slot of that channel", c));
       else if (core_edge < head.release_edge + 2)
         fail($sformatf("channel %0d presented a beat before its half could be checked", c));
-      if (head.latency_start >= 0 && enable_change_edge[c] < head.latency_start) begin
+      if (!head.waiting && head.side[12] && held_presented[c] < 0) begin
+        held_presented[c] = core_edge - 1;
+        held_released[c] = head.release_edge;
+      end
+      if (head.latency_start >= 0 && enabled_from(c, head.latency_start, core_edge - 2)) begin
         int latency;
         latency = int'(core_edge - 1 - head.latency_start);
         latency_checks++;
@@ -1279,7 +1355,8 @@ module rxl_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (model.expected[c].size() == 0 || head_seen[c])
         continue;
-      if (model.expected[c][0].latency_start >= 0 && !model.expected[c][0].waiting && enable_change_edge[c] < model.expected[c][0].latency_start
+      if (model.expected[c][0].latency_start >= 0 && !model.expected[c][0].waiting
+          && enabled_from(c, model.expected[c][0].latency_start, model.expected[c][0].latency_start + LATENCY_BOUND - 1)
           && core_edge - 1 - model.expected[c][0].latency_start >= LATENCY_BOUND + 1) begin
         fail($sformatf("channel %0d first beat of the half captured at %0d not presented within %0d cycles",
                        c, model.expected[c][0].latency_start, LATENCY_BOUND));
@@ -1314,11 +1391,13 @@ module rxl_tb;
     beat.uncorrectable = phy_uncorrectable;
     beat.crc = phy_crc;
     for (int c = 0; c < CHANNELS; c++)
-      idle[c] = model.all_presentable_moved(c) && ready_since_move[c] && enable_settled(c) && core_edge - link_up_edge > 4;
+      idle[c] = model.all_presentable_moved(c) && ready_since_move[c] && core_edge - link_up_edge > 4;
     block_empty = model.empty() && core_edge - previous_capture_edge >= 12 && core_edge - last_any_move_edge >= 2
                   && idle == 4'hF && core_edge - link_up_edge > 20;
     outcome = model.process(beat, core_edge, idle, block_empty);
     outcome_count[outcome]++;
+    if (watch_from >= 0 && core_edge >= watch_from && outcome == OUTCOME_ACCEPTED && model.needs(beat) != 0)
+      payload_captures.push_back(core_edge);
     if (core_edge >= trace_from && core_edge <= trace_to)
       $display("trace %0d: captured seq %0d half %0d fec %b unc %b type %b: %s, tracker %0d expects %0d.%0d",
                core_edge, beat.seq, beat.half, beat.fec, beat.uncorrectable, beat.payload, outcome.name(), model.state,
@@ -1374,16 +1453,11 @@ module rxl_tb;
       link_up_edge = core_edge;
     end
 
-    // expect the WAIT_FEC timeout replay 65 to 68 edges after the last beat
-    if (!phy_valid && model.state == STATE_WAIT_FEC && core_edge - last_capture_edge == FEC_TIMEOUT - 1) begin
-      model.fec_timeout();
+    // no beat in the 64 edges after the last one in WAIT_FEC
+    if (!phy_valid && model.state == STATE_WAIT_FEC && core_edge - last_capture_edge == FEC_TIMEOUT) begin
+      model.fec_timeout(last_capture_edge);
       fec_timeouts++;
       timeout_request = model.replay_requests_total;
-      timeout_last_beat = last_capture_edge;
-    end
-    if (timeout_request >= 0 && core_edge > timeout_last_beat + FEC_TIMEOUT + 4) begin
-      fail($sformatf("no timeout replay by edge %0d, last beat at %0d", core_edge, timeout_last_beat));
-      timeout_request = -1;
     end
 
     check_credits();
@@ -1460,7 +1534,7 @@ module rxl_tb;
       12'h020: if (strobe[0]) set_limit(4, clamp_pool_limit(data[7:0]), core_edge + 2, core_edge + 2);
       12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054:
         if (strobe[0] || strobe[1])
-          model.clear_counter((offset - 12'h040) >> 2);
+          model.clear_counter((offset - 12'h040) >> 2, core_edge + 1);
       default: ;
     endcase
   endfunction
@@ -2158,11 +2232,15 @@ module rxl_tb;
                    abandoned_released_checks));
     if (ready_rules_required && (response_taken_checks == 0 || reset_end_checks == 0 || abandoned_waiting_checks == 0 || abandoned_released_checks == 0))
       fail("the AXI4-Lite ready rule was not checked after every kind of edge, or not with both outcomes for an abandoned response");
+    note($sformatf("%0d tx_ack and %0d tx_replay pulses at their load edge, %0d of the replays after a WAIT_FEC timeout", acks_on_edge,
+                   replays_on_edge + timeout_replays_on_edge, timeout_replays_on_edge));
     if (axi_drop_checks != 0)
       note($sformatf("%0d cfg_rst_n assertions checked for the AXI4-Lite outputs, %0d of them with a response and %0d with a ready high",
                      axi_drop_checks, axi_drop_high, axi_ready_high));
     if (reset_writes + reset_reads != 0)
       note($sformatf("%0d writes and %0d reads taken during a cfg reset, before the readies fell", reset_writes, reset_reads));
+    if (status_reset_checks != 0)
+      note($sformatf("%0d STATUS reads compared with the live value after a single reset", status_reset_checks));
     note($sformatf("test %s done with %0d errors so far", test_name, error_count));
     if (test_list.size() != 0)
       return;
@@ -2400,11 +2478,23 @@ module rxl_tb;
   endfunction
 
   task automatic restart_link();
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [1:0] response;
     core_reset(16);
     wait_link_up();
     ack_history.delete();
     replay_history.delete();
     note("link up after a core reset");
+
+    // read STATUS before any traffic moves the tracker
+    expected = 32'h0000_2000;
+    axi_read(ADDRESS_STATUS, value, response, 1'b1);
+    status_reset_checks++;
+    if (value !== expected || model.status(1'b1) !== expected)
+      fail($sformatf("STATUS reads %h in the first access after the core reset, model %h, expected %h", value, model.status(1'b1), expected));
+    else
+      note($sformatf("STATUS reads %h in the first access after the core reset", value));
   endtask
 
   // wait until the transmitter has presented every scripted half but the last few
@@ -2576,6 +2666,156 @@ module rxl_tb;
 
   // uncorrectable flits, replays and duplicates
 
+  // Half 0 fails without an FEC beat, and the raw half 1 follows at edge L + gap. A beat at the 64th edge
+  // after L restarts the count, and a beat at the 65th comes after the timeout has fired.
+  task automatic timeout_edge_case(int gap);
+    error_plan_t plan;
+    send_entry_t entry;
+    longint last_edge;
+    longint replay_load;
+    longint expected_load;
+    bit [15:0] discards_before;
+    int timeouts;
+    int cycles;
+    note($sformatf("phase: raw half 1 at edge %0d after a failed half 0 in WAIT_FEC, then the timeout", gap));
+    tx_hold_replays = 1'b1;
+    plan = plan_of(2'b01, FEC_NONE);
+    plan.crc_only = 1'b1;
+    plan.lost = 2'b10;
+    tx_script.push_back(request_with_plan(plan));
+    wait_sent(0, 100);
+    last_edge = last_capture_edge;
+    if (model.state != STATE_WAIT_FEC || last_bad_crc_edge != last_edge)
+      fail($sformatf("the half captured at %0d did not leave the tracker in WAIT_FEC", last_edge));
+    timeouts = fec_timeouts;
+    discards_before = model.discards;
+
+    // the withheld raw half 1, at its exact edge
+    entry = '0;
+    entry.beat = tx_retry[tx_retry.size() - 1].half1;
+    tx_exact = 1'b1;
+    tx_not_before = last_edge + gap;
+    tx_phase = int'((last_edge + gap) % 2);
+    tx_send_queue.push_back(entry);
+    cycles = 0;
+    while (last_capture_edge == last_edge && cycles < 2 * gap) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    tx_exact = 1'b0;
+    tx_not_before = 0;
+    tx_phase = -1;
+    expect_edge("raw half 1 captured", last_capture_edge, last_edge + gap);
+    if (model.discards != discards_before + 16'd1)
+      fail("the raw half 1 was not modelled as discarded");
+    if (gap <= FEC_TIMEOUT && fec_timeouts != timeouts)
+      fail($sformatf("a beat at the %0dth edge did not restart the WAIT_FEC count in the model", gap));
+    if (gap > FEC_TIMEOUT && fec_timeouts != timeouts + 1)
+      fail($sformatf("no WAIT_FEC timeout modelled before a beat at the %0dth edge", gap));
+    expected_load = (gap <= FEC_TIMEOUT ? last_edge + gap : last_edge) + FEC_TIMEOUT + 2;
+    check_status($sformatf("after the raw half 1 at edge L + %0d", gap));
+
+    // wait for the replay, then let the transmitter resend
+    cycles = 0;
+    while ((fec_timeouts == timeouts || timeout_request >= 0) && cycles < 4 * FEC_TIMEOUT) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    replay_load = last_replay_load;
+    expect_edge("timeout replay loaded", replay_load, expected_load);
+    check_status("with the timeout replay held back");
+    tx_hold_replays = 1'b0;
+    wait_quiet(1'b1);
+    check_counters($sformatf("after the raw half 1 at edge L + %0d", gap));
+    note($sformatf("half 0 failed at %0d, raw half 1 at %0d, timeout replay loaded at %0d, 66 edges after the beat at %0d", last_edge,
+                   last_edge + gap, replay_load, expected_load - FEC_TIMEOUT - 2));
+  endtask
+
+  // Half 1 of flit k is lost, so half 0 of flit k + 1 requests a replay of k, and the raw half 1 of k + 1
+  // then fails in WAIT_REPLAY. The replayed halves of k pass in WAIT_FEC and are discarded as the rest of
+  // the failing flit, and the replayed half 0 of k + 1 requests the replay of k again.
+  task automatic stale_half_during_replay();
+    error_plan_t plan;
+    bit [15:0] counts_before[6];
+    int expected[6];
+    int replays_before;
+    int acks_before;
+    bit [9:0] flit;
+    note("phase: stale raw half fails in WAIT_REPLAY before the replay arrives, replay requested twice");
+    for (int i = 0; i < 6; i++)
+      counts_before[i] = model.counter(i);
+    replays_before = replay_history.size();
+    acks_before = ack_history.size();
+    flit = tx_next_seq;
+    tx_hold_replays = 1'b1;
+    plan = '0;
+    plan.lost = 2'b10;
+    tx_script.push_back(request_with_plan(plan));
+    plan = plan_of(2'b10, FEC_NONE);
+    plan.crc_only = 1'b1;
+    tx_script.push_back(request_with_plan(plan));
+    wait_sent(0, 100);
+    expect_status(32'h0000_2800 | 32'(flit) | 32'h400, "after the stale half 1 failed");
+    tx_hold_replays = 1'b0;
+    wait_quiet(1'b1);
+
+    // two requests for k, then both flits accepted
+    if (replay_history.size() - replays_before != 2)
+      fail($sformatf("%0d replay requests, the case expects 2", replay_history.size() - replays_before));
+    for (int i = replays_before; i < replay_history.size(); i++)
+      if (replay_history[i] != flit)
+        fail($sformatf("replay request from flit %0d, the case expects %0d", replay_history[i], flit));
+    if (ack_history.size() - acks_before != 2)
+      fail($sformatf("%0d acks, the case expects 2", ack_history.size() - acks_before));
+    expected = '{1, 0, 2, 5, 1, 0};
+    for (int i = 0; i < 6; i++)
+      if (int'(16'(model.counter(i) - counts_before[i])) != expected[i])
+        fail($sformatf("model %s rose by %0d, the case expects %0d", counter_names[i], 16'(model.counter(i) - counts_before[i]), expected[i]));
+    check_counters("after the stale half");
+    note($sformatf("flit %0d replayed twice, %0d discards, STATUS %h", flit, 16'(model.discards - counts_before[3]), model.status(1'b1)));
+  endtask
+
+  // An uncorrectable beat ignores phy_seq, so one that names another flit acts as any other.
+  task automatic uncorrectable_other_flit();
+    bit [15:0] counts_before[6];
+    int expected[6];
+    int replays_before;
+    bit [9:0] flit;
+    bit [9:0] other;
+    string states[2];
+    states = '{"RUN", "WAIT_FEC"};
+    for (int waiting = 1; waiting >= 0; waiting--) begin
+      note($sformatf("phase: uncorrectable beat naming another flit in %s", states[waiting]));
+      for (int i = 0; i < 6; i++)
+        counts_before[i] = model.counter(i);
+      replays_before = replay_history.size();
+      flit = tx_next_seq;
+      tx_hold_replays = 1'b1;
+      tx_script.push_back(request_with_plan(plan_of(waiting ? 2'b01 : 2'b00, FEC_UNCORRECTABLE_OTHER)));
+      wait_sent(0, 100);
+      other = phy_seq;
+      if (other === flit || !phy_uncorrectable)
+        fail($sformatf("the last beat is not an uncorrectable beat naming a flit other than %0d", flit));
+      wait_cycles(8);
+
+      // WAIT_FEC: a CRC error, the discarded raw half 1 and a replay of the flit; RUN: the report alone
+      expected = waiting ? '{1, 1, 1, 1, 0, 0} : '{0, 1, 0, 0, 0, 0};
+      for (int i = 0; i < 6; i++)
+        if (int'(16'(model.counter(i) - counts_before[i])) != expected[i])
+          fail($sformatf("model %s rose by %0d, the case expects %0d", counter_names[i], 16'(model.counter(i) - counts_before[i]), expected[i]));
+      if (replay_history.size() - replays_before != int'(waiting))
+        fail($sformatf("%0d replay requests after the beat, expected %0d", replay_history.size() - replays_before, waiting));
+      else if (waiting && replay_history[replay_history.size() - 1] != flit)
+        fail($sformatf("replay from flit %0d, expected %0d", replay_history[replay_history.size() - 1], flit));
+      expect_status(waiting ? 32'h0000_3000 | 32'(flit) : 32'h0000_2000 | 32'(flit + 10'd1), "after the uncorrectable beat");
+      tx_hold_replays = 1'b0;
+      wait_quiet(1'b1);
+      check_counters("after the uncorrectable beat naming another flit");
+      note($sformatf("uncorrectable beat naming flit %0d after flit %0d in %s: %0d replay requests, UNCORRECTABLE %0d", other, flit,
+                     states[waiting], replay_history.size() - replays_before, model.uncorrectable_beats));
+    end
+  endtask
+
   task automatic test_replay();
     error_plan_t plan;
     int timeouts;
@@ -2677,6 +2917,10 @@ module rxl_tb;
     check_counters("after the timeout");
     if (fec_timeouts == 0)
       fail("no WAIT_FEC timeout was modelled");
+    timeout_edge_case(FEC_TIMEOUT);
+    timeout_edge_case(FEC_TIMEOUT + 1);
+    uncorrectable_other_flit();
+    stale_half_during_replay();
 
     note("phase: random errors");
     set_random_errors(10, 3, 30, 15, 5, 3);
@@ -2730,6 +2974,83 @@ module rxl_tb;
 
   // straddling messages and eight-slot halves
 
+  // Half 1 of a straddling flit on channel c is a credit overrun: c is at a limit of 2 with one entry in
+  // use, so only half 0 finds a credit. The held slots must wait through the drain of the older entry and
+  // come out just before the slots of the next delivered half with a c slot, which is a half 0 or a half 1.
+  task automatic held_after_overrun(int c, bit next_half);
+    bit [3:0] others;
+    layout_t first;
+    layout_t second;
+    flit_request_t request;
+    longint moved_before;
+    bit [15:0] errors_before;
+    int held_count;
+    others = 4'hF & ~(4'b1 << c);
+    note($sformatf("phase: channel %0d held slots after an overrun half 1, next slot of the channel in a half %0d", c, next_half));
+    set_ready(c, READY_OFF, 0);
+    request = request_of(layout_single(c, 2), layout_empty());
+    request.payload = 2'b01;
+    tx_script.push_back(request);
+    wait_quiet(1'b0);
+    if (tx_holds[c] != 1)
+      fail($sformatf("transmitter holds %0d credits of channel %0d, the case needs 1", tx_holds[c], c));
+
+    // straddle sent with one credit of c
+    first = layout_random(60, others);
+    first[5] = 3'(c);
+    first[6] = 3'(c);
+    second = layout_random(60, others);
+    second[0] = 3'(c);
+    request = request_straddle(first, second, c);
+    request.force_send = 1'b1;
+    errors_before = model.credit_errors;
+    tx_script.push_back(request);
+    wait_quiet(1'b0);
+    held_count = 0;
+    foreach (model.expected[c][i])
+      held_count += model.expected[c][i].waiting;
+    if (model.credit_errors != errors_before + 16'd1 || held_count == 0)
+      fail($sformatf("half 1 not modelled as an overrun with held slots (%0d overruns, %0d held)", model.credit_errors - errors_before, held_count));
+
+    // drain the older entry, then hold the channel with only held slots
+    held_presented[c] = -1;
+    moved_before = held_moved;
+    set_ready(c, READY_ON, 100);
+    wait_cycles(40);
+    if (held_presented[c] >= 0)
+      fail($sformatf("channel %0d presented held slots with no later half of its own", c));
+
+    // the next half with a slot of c releases them
+    first = layout_random(60, others);
+    second = layout_random(60, others);
+    if (next_half)
+      second[3] = 3'(c);
+    else
+      first[2] = 3'(c);
+    tx_script.push_back(request_of(first, second));
+    wait_quiet(1'b1);
+    if (held_moved - moved_before != longint'(held_count))
+      fail($sformatf("%0d held beats of channel %0d moved, %0d expected", held_moved - moved_before, c, held_count));
+    note($sformatf("channel %0d: first of %0d held beats loaded at %0d, after the half %0d captured at %0d released them", c, held_count,
+                   held_presented[c], next_half, held_released[c]));
+    check_holds($sformatf("after the held slots of channel %0d", c));
+  endtask
+
+  task automatic held_after_overrun_cases();
+    int limits[4];
+    for (int c = 0; c < CHANNELS; c++) begin
+      limits = '{64, 64, 64, 64};
+      limits[c] = 2;
+      relink_with_limits(limits, 252);
+      check_credits_settle($sformatf("with a limit of 2 on channel %0d", c));
+      held_after_overrun(c, 1'b0);
+      held_after_overrun(c, 1'b1);
+    end
+    limits = '{64, 64, 64, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("after the held slots cases");
+  endtask
+
   task automatic test_straddle();
     layout_t first;
     layout_t second;
@@ -2771,6 +3092,8 @@ module rxl_tb;
       tx_script.push_back(request);
       wait_quiet(1'b1);
     end
+
+    held_after_overrun_cases();
 
     note("phase: straddles at the full rate with other channels busy");
     random_straddle = 60;
@@ -3268,6 +3591,88 @@ module rxl_tb;
     wait_quiet(1'b1);
   endtask
 
+  // With every req credit spent, a req half is captured the given number of edges before the req pulse
+  // of a limit raise, and the transmitter sends another req half on that pulse. The raise accepted at W
+  // loads the pulse at W + 1. A half captured at n can spend a pulse loaded at n + 2, so a half one or two
+  // edges early is delivered and the later one is the overrun, while a half three edges early is the
+  // overrun itself.
+  task automatic overrun_window_case(int early, int limit);
+    longint accept_edge;
+    longint pulse_edge;
+    longint capture_edge;
+    longint grants_before;
+    longint overruns_before;
+    bit [15:0] errors_before;
+    longint expected_overrun;
+    flit_request_t request;
+    note($sformatf("phase: req half sent %0d edges before the pulse of LIMIT_REQ = %0d, then a half on that pulse", early, limit));
+    accept_edge = next_cfg_edge(30);
+    pulse_edge = accept_edge + 1;
+    capture_edge = pulse_edge - early;
+    grants_before = grants[0];
+    overruns_before = overrun_edges.size();
+    errors_before = model.credit_errors;
+    payload_captures.delete();
+    watch_from = capture_edge - 4;
+    first_grant = '{-1, -1, -1, -1, -1};
+
+    // early half without a req credit, then one that waits for the pulse
+    tx_not_before = capture_edge;
+    tx_phase = int'(capture_edge % 2);
+    request = request_of(layout_single(0, 2), layout_empty());
+    request.payload = 2'b01;
+    request.force_send = 1'b1;
+    tx_script.push_back(request);
+    request = request_of(layout_single(0, 3), layout_empty());
+    request.payload = 2'b01;
+    tx_script.push_back(request);
+    write_at(ADDRESS_LIMIT, 32'(limit), accept_edge);
+    wait_quiet(1'b0);
+    wait_cycles(16);
+    tx_not_before = 0;
+    tx_phase = -1;
+    watch_from = -1;
+
+    // the pulse, the captures and the overrun
+    expect_edge("first req credit after the limit raise, sampled", first_grant[0], pulse_edge + 1);
+    if (grants[0] - grants_before != 1)
+      fail($sformatf("%0d req credits after LIMIT_REQ was raised to %0d, expected 1", grants[0] - grants_before, limit));
+    if (payload_captures.size() != 2) begin
+      fail($sformatf("%0d req halves accepted around the pulse, expected 2", payload_captures.size()));
+      return;
+    end
+    expect_edge("early req half captured", payload_captures[0], capture_edge);
+    if (payload_captures[1] < pulse_edge + 2)
+      fail($sformatf("req half sent on the pulse loaded at %0d was captured at %0d", pulse_edge, payload_captures[1]));
+    expected_overrun = early <= 2 ? payload_captures[1] : payload_captures[0];
+    if (overrun_edges.size() != overruns_before + 1 || overrun_edges[overrun_edges.size() - 1] != expected_overrun)
+      fail($sformatf("the model did not take the half captured at %0d as the only overrun", expected_overrun));
+    if (model.credit_errors != errors_before + 16'd1)
+      fail($sformatf("model CREDIT_ERRORS rose by %0d, the case expects 1", 16'(model.credit_errors - errors_before)));
+    check_holds($sformatf("after the req half %0d edges early", early));
+    check_counters($sformatf("after the req half %0d edges early", early));
+    note($sformatf("req pulse loaded at %0d, halves captured at %0d and %0d, overrun at %0d, CREDIT_ERRORS %0d", pulse_edge,
+                   payload_captures[0], payload_captures[1], expected_overrun, model.credit_errors));
+  endtask
+
+  task automatic overrun_window();
+    int limits[4];
+    note("phase: credit overrun window, req halves sent one to three edges before a new req pulse");
+    limits = '{2, 64, 64, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("with a req limit of 2");
+    set_ready(0, READY_OFF, 0);
+    tx_script.push_back(request_of(layout_single(0, 3), layout_single(0, 3)));
+    wait_quiet(1'b0);
+    check_holds("with every req credit spent");
+
+    // each case leaves every req credit spent again at the raised limit
+    for (int early = 1; early <= 3; early++)
+      overrun_window_case(early, 2 + early);
+    set_ready_all(READY_ON, 100);
+    wait_quiet(1'b1);
+  endtask
+
   task automatic overrun_partial();
     int limits[4];
     note("phase: overruns while the transmitter holds part of their credits");
@@ -3300,6 +3705,7 @@ module rxl_tb;
     wait_quiet(1'b0);
     overrun_case(layout_list(2, -1, 3, 0, -1, 3, -1, 2), "without a req or wrd credit");
 
+    overrun_window();
     limits = '{64, 64, 64, 64};
     relink_with_limits(limits, 252);
     check_credits_settle("after the partial overruns");
@@ -3608,6 +4014,63 @@ module rxl_tb;
     end
   endtask
 
+  // An idle, disabled channel is enabled by a write accepted at W, and a half with one slot of it is
+  // captured at n = W + distance. The bound applies when the write comes at n or earlier. A write at n + 1
+  // or n + 8 is outside it, and the run only prints those latencies.
+  task automatic enable_write_case(int channel, int distance, output int latency);
+    layout_t layout;
+    longint accept_edge;
+    longint capture_edge;
+    int checks_before;
+    bit applies;
+    wait_quiet(1'b1);
+    write_register(ADDRESS_CTRL, 32'hF & ~(32'b1 << channel));
+    wait_cycles(4);
+    accept_edge = next_cfg_edge(30);
+    capture_edge = accept_edge + distance;
+    applies = distance >= 0;
+    tx_not_before = capture_edge;
+    tx_phase = int'(capture_edge % 2);
+    layout = layout_disabled_pair(0);
+    layout[5] = 3'(channel);
+    tx_script.push_back(request_of(layout, layout_disabled_pair(0)));
+    checks_before = latency_by_channel[channel];
+    watch_from = capture_edge;
+    first_beat = '{-1, -1, -1, -1};
+    write_at(ADDRESS_CTRL, 32'hF, accept_edge);
+    wait_quiet(1'b1);
+    tx_not_before = 0;
+    tx_phase = -1;
+    watch_from = -1;
+    latency = int'(first_beat[channel] - 1 - capture_edge);
+    if (first_beat[channel] < 0)
+      fail($sformatf("no channel %0d beat after the half planned at %0d", channel, capture_edge));
+    if (applies && (latency_by_channel[channel] != checks_before + 1 || latency_last_start[channel] != capture_edge))
+      fail($sformatf("channel %0d latency of the half captured at %0d not checked, with its enable written at %0d", channel, capture_edge,
+                     accept_edge));
+    if (!applies && latency_by_channel[channel] != checks_before)
+      fail($sformatf("channel %0d latency checked, though its enable was written at %0d after the capture at %0d", channel, accept_edge,
+                     capture_edge));
+  endtask
+
+  task automatic enable_write_cases();
+    int distances[9];
+    string results;
+    int latency;
+    distances = '{-8, -1, 0, 1, 2, 3, 4, 5, 6};
+    set_ready_all(READY_ON, 100);
+    for (int channel = 2; channel < CHANNELS; channel++) begin
+      note($sformatf("phase: channel %0d idle and disabled, enabled by a CTRL write at n + 8, n + 1 and n to n - 6", channel));
+      results = "";
+      foreach (distances[i]) begin
+        enable_write_case(channel, distances[i], latency);
+        results = {results, $sformatf(" %0d", latency)};
+      end
+      note($sformatf("channel %0d first beat after the enable write at n + 8, n + 1, n, n - 1 to n - 6 (bound from n on): L =%s", channel,
+                     results));
+    end
+  endtask
+
   // bank conflicts with an idle channel
 
   task automatic test_conflict();
@@ -3638,6 +4101,7 @@ module rxl_tb;
       if (latency_by_channel[c] < 16)
         fail($sformatf("only %0d idle-channel latencies checked on channel %0d", latency_by_channel[c], c));
     enable_latency_cases();
+    enable_write_cases();
     bank_hazards();
     finish_test();
   endtask
@@ -3887,7 +4351,14 @@ module rxl_tb;
         fail($sformatf("corrupted half captured at %0d instead of %0d", last_bad_crc_edge, capture_edge));
       read_register(ADDRESS_COUNTER, value);
       results[offset + 10] = int'(value);
-      model.crc_errors = 16'(value);
+
+      // the clear reaches the counter at clear_edge + 1 and the event counts at capture_edge + 3
+      if (model.crc_errors != 16'(capture_edge + 3 > clear_edge + 1))
+        fail($sformatf("model CRC_ERRORS %0d after a clear at %0d and a CRC event of a half captured at %0d", model.crc_errors,
+                       clear_edge, capture_edge));
+      if (value !== {16'b0, model.crc_errors})
+        fail($sformatf("CRC_ERRORS reads %0d after a clear at %0d and a CRC event of a half captured at %0d, expected %0d", value,
+                       clear_edge, capture_edge, model.crc_errors));
       tx_not_before = 0;
       tx_phase = -1;
     end
@@ -3905,6 +4376,8 @@ module rxl_tb;
     for (int i = 0; i < 15; i++)
       if (i > 0 && results[i] != results[i - 1])
         note($sformatf("events of halves captured %0d or more edges after the clear edge are counted", i - 10));
+    credit_clear_cases();
+    status_reset_cases();
     finish_test();
   endtask
 
@@ -4081,6 +4554,97 @@ module rxl_tb;
       foreach (dropping[i])
         abandoned_response_round(1'b0, dropping[i], 1'b0);
     end
+  endtask
+
+  // A credit overrun of a half captured at n counts at n + 4, one edge after the other events. A clear
+  // accepted at W reaches the counter at W + 1, so the overrun survives a clear accepted up to n + 2.
+  task automatic credit_clear_cases();
+    int limits[4];
+    string results;
+    bit [31:0] value;
+    bit [1:0] response;
+    flit_request_t request;
+    note("phase: CREDIT_ERRORS cleared one to four edges after a credit overrun, req limit 2 with ready low");
+    limits = '{2, 64, 64, 64};
+    relink_with_limits(limits, 252);
+    check_credits_settle("with a req limit of 2");
+    set_ready(0, READY_OFF, 0);
+    tx_script.push_back(request_of(layout_single(0, 1), layout_single(0, 1)));
+    wait_quiet(1'b0);
+    results = "";
+    for (int distance = 1; distance <= 4; distance++) begin
+      longint clear_edge;
+      longint capture_edge;
+      bit survives;
+      clear_edge = next_cfg_edge(24);
+      capture_edge = clear_edge - distance;
+      survives = capture_edge + 4 > clear_edge + 1;
+      note($sformatf("phase: req overrun captured at %0d, CREDIT_ERRORS clear accepted at %0d and reaching the counter at %0d",
+                     capture_edge, clear_edge, clear_edge + 1));
+      tx_not_before = capture_edge;
+      tx_phase = int'(capture_edge % 2);
+      request = request_of(layout_single(0, 1 + random_below(SLOTS)), layout_empty());
+      request.payload = 2'b01;
+      request.force_send = 1'b1;
+      tx_script.push_back(request);
+      while (core_edge < clear_edge - 4)
+        @(posedge core_clk);
+      axi_write(ADDRESS_COUNTER + 12'h14, 32'h0, 4'hF, response, 1'b1);
+      expect_edge("CREDIT_ERRORS clear accepted", write_accept_core_edge, clear_edge);
+      wait_quiet(1'b0);
+      tx_not_before = 0;
+      tx_phase = -1;
+      if (overrun_edges.size() == 0 || overrun_edges[overrun_edges.size() - 1] != capture_edge)
+        fail($sformatf("no overrun of the req half captured at %0d", capture_edge));
+      if (model.credit_errors != 16'(survives))
+        fail($sformatf("model CREDIT_ERRORS %0d after the clear, the case expects %0d", model.credit_errors, survives));
+      read_register(ADDRESS_COUNTER + 12'h14, value);
+      if (value !== {16'b0, model.credit_errors})
+        fail($sformatf("CREDIT_ERRORS reads %0d after a clear reaching the counter at %0d and an overrun captured at %0d, expected %0d",
+                       value, clear_edge + 1, capture_edge, model.credit_errors));
+      results = {results, $sformatf(" %0d", value)};
+    end
+    note($sformatf("CREDIT_ERRORS after clears reaching the counter at n + 2 to n + 5 of an overrun captured at n:%s", results));
+    set_ready(0, READY_ON, 100);
+    wait_quiet(1'b1);
+    check_counters("after the overrun clears");
+  endtask
+
+  // STATUS shows the core_clk domain: a cfg reset alone leaves the tracker state, and after a core reset
+  // it reads 0x00002000 until traffic moves the tracker.
+  task automatic status_reset_cases();
+    error_plan_t plan;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [1:0] response;
+    note("phase: STATUS in the first access after a cfg reset alone, tracker held in WAIT_REPLAY");
+    restore_defaults();
+    check_credits_settle("before the STATUS cases");
+    tx_hold_replays = 1'b1;
+    tx_script.push_back(request_random());
+    plan = '0;
+    plan.lost = 2'b11;
+    tx_script.push_back(request_with_plan(plan));
+    tx_script.push_back(request_random());
+    wait_sent(0, 200);
+    expected = model.status(1'b1);
+    if (expected[12:11] != 2'(STATE_WAIT_REPLAY))
+      fail($sformatf("model STATUS %h, the case expects WAIT_REPLAY", expected));
+    check_status("before the cfg reset");
+    cfg_reset(4 + random_below(3));
+    repeat (3) @(posedge cfg_clk);
+    axi_read(ADDRESS_STATUS, value, response, 1'b1);
+    if (value !== expected || model.status(1'b1) !== expected)
+      fail($sformatf("STATUS reads %h in the first access after a cfg reset alone, expected the live value %h", value, expected));
+    else
+      note($sformatf("STATUS reads %h in the first access after a cfg reset alone, as before it", value));
+    status_reset_checks++;
+    tx_hold_replays = 1'b0;
+    wait_quiet(1'b1);
+
+    note("phase: STATUS in the first access after a core reset alone, no traffic");
+    restart_link();
+    check_counters("after a core reset alone");
   endtask
 
   // resets in mid-traffic
@@ -4416,6 +4980,10 @@ module rxl_tb;
     wait_cycles(8);
     if (transfer == 2 && !abandoned && value !== old_status && value !== 32'h0)
       fail($sformatf("STATUS read during a %s reset returned %h, neither %h nor 0", names[domain], value, old_status));
+    if (transfer == 2 && !abandoned && domain == 1 && value !== old_status)
+      fail($sformatf("STATUS read during a cfg reset alone returned %h, expected the live value %h", value, old_status));
+    if (transfer == 2 && !abandoned && domain == 1)
+      status_reset_checks++;
     read_register(ADDRESS_COUNTER, value);
     if (domain != 1 && value !== 32'h0)
       fail($sformatf("CRC_ERRORS reads %0d after a %s reset", value, names[domain]));
