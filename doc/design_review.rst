@@ -142,7 +142,7 @@ The Murphi models (Protocol models) found four faults in the tracker and credit 
 Interface review
 ----------------
 
-The interface specification was later compared with the RTL's behaviour at the ports, case by case, and each case below was simulated on the RTL unless the row says that it was read. In every row the design's behaviour was kept and the specification was corrected to state it.
+The interface specification was later compared with the RTL's behaviour at the ports, case by case, and each case below was simulated on the RTL unless the row says that it was read. In every row the design's behaviour was kept, the specification was corrected to state it, and the bench was brought level with the new text.
 
 .. list-table::
    :header-rows: 1
@@ -167,27 +167,27 @@ The interface specification was later compared with the RTL's behaviour at the p
      - ``LIMIT_REQ`` is raised while every ``req`` credit is spent. A ``req`` half sent one or two edges before the new pulse is delivered, and the next half, which the transmitter sends on that pulse, is dropped and counted, against "a credit that the transmitter does not hold".
      - medium
      - The overrun is defined by the block's count of granted and unspent credits. A half captured at edge ``n`` can spend a credit whose pulse is loaded at edge ``n + 2`` or earlier.
-     - Not yet in the bench, whose transmitter never sends early.
+     - Bench ``test=credits``: ``req`` halves one, two and three edges before a new pulse, then a half on that pulse, with the later or the early half counted and dropped.
    * - IR-4
      - An overrun captured at edge ``n`` is counted in ``CREDIT_ERRORS`` at ``n + 4``, so a clear that reaches the counter at ``n + 3`` leaves it at 1, against the rule of ``n + 3`` for every event.
      - low
      - The counter timing states ``n + 4`` for a credit overrun.
-     - Not yet in the bench, which does not meet a clear with an overrun at the same edge.
+     - Bench ``test=registers``: ``CREDIT_ERRORS`` cleared one to four edges after an overrun, and the exact ``CRC_ERRORS`` boundary at 15 offsets.
    * - IR-5
      - A read of ``STATUS`` right after both resets returns 0x00002000, and after a ``cfg_rst_n`` alone it returns the tracker's live state, against the reset value 0 of the register map.
      - low
      - ``STATUS`` reads 0x00002000 after the core reset, shows the ``core_clk`` domain as it is, and ``cfg_rst_n`` does not change it.
-     - Not yet in the bench, which does not read ``STATUS``'s value after a reset.
+     - Bench ``test=replay``, ``test=registers`` and ``test=reset_min``: ``STATUS`` in the first access after each core reset, and across a cfg reset alone.
    * - IR-6
      - ``wrd`` is disabled and idle, a ``wrd`` half is captured at edge ``n`` and ``CTRL`` = 0xF is accepted at ``n + 8``. The beat is loaded at ``n + 12``, beyond the latency bound of 9. An overrun half, and a held message whose held slots made the channel never idle, were also inside the bound's wording.
      - medium
      - The bound applies to a channel enabled from edge ``n`` on, to a half without a credit overrun, and held slots do not make a channel busy.
-     - The bench's latency check skips a channel whose enable changed after capture.
+     - Bench ``test=conflict``: an idle ``wrd`` or ``io`` channel enabled by a write from ``n + 8`` to ``n - 6``, with the bound checked from ``n`` back. Every run applies the bound by the edge history of each enable bit.
    * - IR-7
      - Half 1 of a flit with a held ``req`` message is a credit overrun, and the next accepted half with a ``req`` slot is a half 0. The RTL presents the held slots before it, while the specification's "next accepted half" left it open and the bench's model waits for a half 1 (model read).
      - medium
-     - The held slots wait for the next accepted half with a slot of that channel, half 0 or half 1, and the consumer sees the message without its eop.
-     - Not yet in the bench.
+     - The held slots wait for the next half with a slot of that channel that is accepted without an overrun, half 0 or half 1, and the consumer sees the message without its eop.
+     - Bench ``test=straddle``: both cases on every channel.
    * - IR-8
      - Half 0 carries eight ``io`` slots and half 1 one slot of each channel. The ``req``, ``wrh`` and ``wrd`` beats of half 1 move before the last ``io`` beats of half 0. The specification gave no order between channels.
      - medium
@@ -197,17 +197,17 @@ The interface specification was later compared with the RTL's behaviour at the p
      - The edges of ``tx_ack`` and ``tx_replay`` were not given, though a transmitter's retry buffer and a checker need them.
      - low
      - Both pulses are loaded at ``n + 2`` for a beat captured at ``n``, and a timeout replay 66 edges after the last beat.
-     - Not yet held by the bench to the exact edge.
+     - Every run: each ``tx_ack`` and ``tx_replay`` at its load edge. Bench ``test=replay``: beats at the 64th and the 65th edge of the timeout.
    * - IR-10
      - A raw half 0 fails, its corrected copy fails too and a replay is requested. The corrected half 1 passes but is not at the expected position, so the replayed copy is accepted later, against "the first that passes is accepted".
      - low
      - The first copy that passes at the expected position is accepted.
-     - Bench ``test=replay`` and ``make model`` follow the outcome table.
+     - Bench ``test=crc``, whose corrupted copies follow the outcome table, and ``make model``.
    * - IR-11
      - A stale raw half of flit 6 fails in ``WAIT_REPLAY`` while the replay of flit 5 is on its way. The replayed halves of flit 5 then pass in ``WAIT_FEC`` and are discarded as "the rest of the failing flit", and the replay is requested again.
      - low
      - The specification states this case and its extra round trip.
-     - Bench ``test=replay`` and ``make model`` follow the outcome table.
+     - Bench ``test=replay``: a stale half fails while the replay is on its way, and the replay is requested again.
    * - IR-12
      - The port budgets gave no reference point or hold figure, no timing for the test ports, and ``scan_out`` read as 0 (read).
      - low
@@ -222,4 +222,4 @@ The interface specification was later compared with the RTL's behaviour at the p
      - An uncorrectable beat in ``WAIT_FEC`` that names another flit requests a replay, while the port table listed the fields it ignores without ``phy_seq`` (read).
      - low
      - The port table says that every other input of an uncorrectable beat is ignored, ``phy_seq`` included.
-     - Not yet in the bench.
+     - Bench ``test=replay``: an uncorrectable beat naming another flit in ``WAIT_FEC`` and in ``RUN``.

@@ -218,7 +218,7 @@ A slot is 128 bits. Its first byte is the slot header.
 
 The slots of one message are on one channel, in increasing slot position. A message may continue from half 0 into half 1 of the same flit, and must end within half 1. A half carries the slots of at most 8 messages, and any mix of channels.
 
-The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel. If that half 1 is a credit overrun, the held slots stay held until the next accepted half with a slot of that channel, half 0 or half 1, and are presented just before its slots. The consumer then receives the held slots without their continuation, so the message has no eop, and the next beat starts a new message with sop.
+The slots of a channel that follow its last eop in half 0 belong to a message that continues into half 1. These slots are *held*: the block presents none of them until half 1 of the same flit has been accepted with slots of that channel. Half 1 of a flit that has a held message must carry that message's continuation on the same channel. If that half 1 is a credit overrun, the held slots stay held until the next half with a slot of that channel that is accepted without a credit overrun, half 0 or half 1, and are presented just before its slots. The consumer then receives the held slots without their continuation, so the message has no eop, and the next beat starts a new message with sop.
 
 Channels (north edge)
 ---------------------

@@ -97,7 +97,7 @@ On an empty block the first slot reaches the output register at edge 7. At the f
 
 Two rules give it that edge. A channel whose queue, skid buffer and output register are empty wins at every bank arbiter. Because the next half's entry can enter the queue at edge 5, before the delayed read at edge 8, emptiness alone is not enough, so the first slot of a half that reaches an idle channel is marked urgent and keeps the mark until it is granted. A disabled channel is never granted, so it takes no mark and drops the one it holds, which would otherwise rank ahead of the marks of idle channels when it is enabled again. Urgent requests win at each bank, oldest half first, and the others are served round robin. Each slot position belongs to one channel in a half, so two urgent requests for one bank belong to different halves, and the older half's request goes first. The younger half was captured at least two cycles later, so its own bound ends at least two edges later.
 
-For a held message the bound counts from the capture of the half 1 that completes it. Half 0's entry is written at edge 3 with the straddling slots marked held, and the channel stops at a held slot until its next queue entry exists. That entry is half 1's, written at edge 3 of half 1, so the held slots leave on the same schedule as half 1's own slots. When half 1 is a credit overrun, it writes no entry, and the held slots wait for the next accepted half with a slot of that channel.
+For a held message the bound counts from the capture of the half 1 that completes it. Half 0's entry is written at edge 3 with the straddling slots marked held, and the channel stops at a held slot until its next queue entry exists. That entry is half 1's, written at edge 3 of half 1, so the held slots leave on the same schedule as half 1's own slots. When half 1 is a credit overrun, it writes no entry, and the held slots wait for the next half with a slot of that channel that is accepted without an overrun.
 
 The two one-cycle loops are the tracker's compare-and-advance, which sets the expected position for the next verdict, and the bank arbiter's grant, which sets the next cycle's reads.
 

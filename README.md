@@ -88,6 +88,7 @@ Known weaknesses:
 - In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root toward the `core_clk` mean of its own estimate (lead-1), and on clean-7 the `core_clk` mean rose after it, so the `cfg_clk` registers arrive 126 ps before it at SS (clean-5: 56 ps) and the `axi_rdata` outputs miss hold in scan shift by 11.4 ps at FF. The ECO stage's shift-mode step slowed 452 cells of shift hold paths and found none left to slow under its setup margin. It times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
 - The testbench's AXI4-Lite checker holds the readies to the specified outcome at every edge, but three cases of a `cfg_rst_n` are thin. Readies that rise during the reset, because an abandoned response met its ready input at the first low sample, are reached in one way only, 4 times per run. Whether an abandoned response still counts as waiting at the fourth low sample cannot be seen at the ports. The bench drives `bready` and `rready` together, so one kind released while the other still waits is run only in the older rounds of `reset_cfg`. The checker sees the readies only at edges, so a drop and rise between two edges would pass.
+- The bench holds the port rules corrected by the design review's Interface review mostly through directed cases, and some are thin. No directed case disables a channel after the capture and then delays its beat, so only random `CTRL` writes reach that exception of the latency bound, and only `wrd` and `io` are run as the channel enabled around its capture. No case makes a half with a slot of a held message's channel a credit overrun after the half 1 that should have completed it. Random traffic keeps six cycles clear of the `WAIT_FEC` timeout, so its exact edge is met by two cases only. The model gives back the credits of an overrun half when it settles the half, at `n + 3` at the latest, which is stricter than the specification's "in the following cycles".
 - The hold cells that repair puts on the `noc_in` inputs are driven from the ports. The flow's fence join takes such a chain into the group of its loads (1f9f0e9), so on clean-7 they sit in the stage-one fence, which was sized for them, and the first global route ended without overflow at the stock derating of a quarter. Before that change they lay below the fence, and clean-6 overflowed there.
 - The flow's result depends on the thread count, so every stage runs at 8 threads. The tree stage of clock-slew-1 gave the same slacks at 4 and 8 threads, and no other stage was compared.
 
