@@ -516,7 +516,7 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - clean_rebuild.rst
    * - clean-7
      - 1f9f0e9 (``make signoff`` in a clean clone at 8 threads)
-     - 6_final, signoff-17
+     - 6_final, signoff-17 (signoff-19 with the testbench of 2275e2e)
      - +3.9
      - 0
      - +3.7 func (FF); -11.4 shift outputs (FF)

@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-7](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is clean-7, `make signoff` from a clean clone of 1f9f0e9 at 8 threads (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and of the testbench of 983ebc7, and its database is what the flow of 1f9f0e9 rebuilds. Its full sign-off run (signoff-17, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, `slack` and `clocks` failed and `electrical` open. Setup is met again in both modes at every corner (+3.9 ps at SS; clean-5: -5.6 ps), and so is hold in the functional mode. Three items miss, each now in `signoff/pending` (signoff-18, the slack, clocks and electrical checks again with that list, reads all three open): the output hold in scan shift at FF (-11.4 ps on 13 `axi_rdata` outputs; clean-5: +6.1 ps), the clock-path slew at TT (78.3 ps on 6 pins against 60; clean-5: 48.4 ps) and the signal slew (8 pins over 320 ps at SS, worst 356.7 ps on a long write-data wire; clean-5: 5 pins, 323.8 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure by more than on clean-5: insertion delay 387.9 ps at SS (limit 350; clean-5: 314.9), skew with the derates 126.3 ps at SS (limit 80; clean-5: 99.0), port-register spread 49.3 and 43.5 ps (limit 20) and 125 of 210 scheduled offsets. The tree stage's latency balancing put in more than twice the delay buffers of clean-5, and the cause was not traced. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The latest rebuild is clean-7, `make signoff` from a clean clone of 1f9f0e9 at 8 threads (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and of the testbench of 983ebc7, and its database is what the flow of 1f9f0e9 rebuilds. Its full sign-off run (signoff-17, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, `slack` and `clocks` failed and `electrical` open. Setup is met again in both modes at every corner (+3.9 ps at SS; clean-5: -5.6 ps), and so is hold in the functional mode. Three items miss, each now in `signoff/pending` (signoff-18, the slack, clocks and electrical checks again with that list, reads all three open): the output hold in scan shift at FF (-11.4 ps on 13 `axi_rdata` outputs; clean-5: +6.1 ps), the clock-path slew at TT (78.3 ps on 6 pins against 60; clean-5: 48.4 ps) and the signal slew (8 pins over 320 ps at SS, worst 356.7 ps on a long write-data wire; clean-5: 5 pins, 323.8 ps). signoff-19 ran the full sign-off again on the same database with the testbench of 2275e2e, which checks the interface specification as corrected by the design review's Interface review, and ends `SIGNOFF OPEN` with the same 24 checks passed and every miss under its pending row. The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure by more than on clean-5: insertion delay 387.9 ps at SS (limit 350; clean-5: 314.9), skew with the derates 126.3 ps at SS (limit 80; clean-5: 99.0), port-register spread 49.3 and 43.5 ps (limit 20) and 125 of 210 scheduled offsets. The tree stage's latency balancing put in more than twice the delay buffers of clean-5, and the cause was not traced. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -46,12 +46,12 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-17 `bench` (clean-7) |
-| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-17 `bench` |
-| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-17 `bench` |
-| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n` | signoff-17 `bench`, all twelve runs |
-| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-17 `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-17 `mutants` |
+| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-19 `bench` (clean-7) |
+| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-19 `bench` |
+| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-19 `bench` |
+| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n`, and an idle channel enabled by a write at 9 edges around its capture, the bound checked at the 7 edges up to the capture | signoff-19 `bench`, all twelve runs |
+| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-19 `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-19 `mutants` |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
 | Global routing overflow | 0 | 0, after 21 extra rounds of the first route | clean-7 |
 | Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -52.7 ps (gate missed; `make signoff` passes it with `ROUTE_GATE=report`), `noc_clk` +45.2 ps, `cfg_clk` +319.0 ps; hold +11.1 ps (clean-5: `core_clk` +10.3 ps) | clean-7 |
@@ -78,8 +78,8 @@ The project's own measurements (utilization, insertion delay, skew, offsets, hol
 
 Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
-- Four mutants of the current draw survive (signoff-17: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
-- One control mutant survives as well (signoff-5 to signoff-17: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
+- Four mutants of the current draw survive (signoff-17 and signoff-19: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
+- One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
 - The `core_clk` tree of clean-7 is later and less even than clean-5's, though the stages before it differ only by the RTL of the AXI4-Lite readies, which changed synthesis and placement: the tree builder's latency balancing put in 1,413 delay buffers against 645, the latest sink moved from 354.7 to 376.5 ps on the tree stage's own estimate, and after routing the insertion delay is 387.9 ps at SS (limit 350), the skew with the derates 126.3 ps (limit 80), the port-register spread 49.3 ps (limit 20), and 125 of 210 scheduled figures are more than 15 ps from plan. Why the balancing added so many buffers was not traced. The tree stage's own balancing only adds delay and stops after ten rounds, and a balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes, at 46.8 ps against 47.1.
 - Eight pins exceed the 320 ps slew limit at SS on clean-7 (signoff-17), worst `wire27743/A` at 356.7 ps: `place9019` drives queue 1's `wdata_in[34]` and, about 116 um away, the repair buffer `wire27743`. Global route repairs slew with a 30% margin, and this net still exceeds the limit once routed. The ECO stage's slew step swaps the driver to a faster flavour and cannot shorten a wire. Six clock pins also exceed sign-off's clock slew limit of 60 ps at TT (78.3 ps at `data_buffer.gen_bank[4].bank_row[2]`). The worst is on a leaf of bank 4's gated clock whose buffer drives 8 registers spread over 84 by 69 um, since the tree builder put four row registers near the west edge on one leaf with four data registers 60 to 80 um east of them.
 - The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its shift-mode hold step slows the cells of shift hold paths one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
