@@ -2133,6 +2133,15 @@ module rxl_tb;
       fail($sformatf("AXI4-Lite bvalid, rvalid %b 1 ps after cfg_rst_n was asserted (%b before)", {axi_bvalid, axi_rvalid}, valids));
   endtask
 
+  // hold cfg_rst_n low for four to six cfg_clk cycles
+  task automatic hold_cfg_reset();
+    int cycles;
+    assert_cfg_port();
+    cycles = 4 + random_below(3);
+    #((2 * cycles * period_ns - 0.001) * 1ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
   // assert core_rst_n between two edges and release it the same distance from an edge
   task automatic core_reset(int cycles);
     @(posedge core_clk);
@@ -3655,15 +3664,20 @@ module rxl_tb;
                    payload_captures[0], payload_captures[1], expected_overrun, model.credit_errors));
   endtask
 
-  task automatic overrun_window();
+  // spend both req credits at a req limit of 2, with req stalled
+  task automatic spend_req_credits(int slots);
     int limits[4];
-    note("phase: credit overrun window, req halves sent one to three edges before a new req pulse");
     limits = '{2, 64, 64, 64};
     relink_with_limits(limits, 252);
     check_credits_settle("with a req limit of 2");
     set_ready(0, READY_OFF, 0);
-    tx_script.push_back(request_of(layout_single(0, 3), layout_single(0, 3)));
+    tx_script.push_back(request_of(layout_single(0, slots), layout_single(0, slots)));
     wait_quiet(1'b0);
+  endtask
+
+  task automatic overrun_window();
+    note("phase: credit overrun window, req halves sent one to three edges before a new req pulse");
+    spend_req_credits(3);
     check_holds("with every req credit spent");
 
     // each case leaves every req credit spent again at the raised limit
@@ -3678,12 +3692,7 @@ module rxl_tb;
     note("phase: overruns while the transmitter holds part of their credits");
 
     // req spent, wrh, io and the pool held
-    limits = '{2, 64, 64, 64};
-    relink_with_limits(limits, 252);
-    check_credits_settle("with a req limit of 2");
-    set_ready(0, READY_OFF, 0);
-    tx_script.push_back(request_of(layout_single(0, 3), layout_single(0, 3)));
-    wait_quiet(1'b0);
+    spend_req_credits(3);
     overrun_case(layout_list(1, 0, -1, 3, 0, -1, 1, -1), "without a req credit");
 
     // Spend the pool with one-slot halves of a stalled channel. It reads ahead and frees rows, so keep
@@ -4402,7 +4411,6 @@ module rxl_tb;
     longint assert_edge;
     longint first_low;
     real delay;
-    int cycles;
     string ready_text;
     string taken_text;
 
@@ -4440,10 +4448,7 @@ module rxl_tb;
           @(posedge cfg_clk);
         delay = assert_delay(2);
         #(delay * 1ns);
-        assert_cfg_port();
-        cycles = 4 + random_below(3);
-        #((2 * cycles * period_ns - 0.001) * 1ns);
-        cfg_rst_n = 1'b1;
+        hold_cfg_reset();
       end
       begin
         while ((axi_awvalid || axi_arvalid) && cfg_edge < first_low + 40) begin
@@ -4559,18 +4564,12 @@ module rxl_tb;
   // A credit overrun of a half captured at n counts at n + 4, one edge after the other events. A clear
   // accepted at W reaches the counter at W + 1, so the overrun survives a clear accepted up to n + 2.
   task automatic credit_clear_cases();
-    int limits[4];
     string results;
     bit [31:0] value;
     bit [1:0] response;
     flit_request_t request;
     note("phase: CREDIT_ERRORS cleared one to four edges after a credit overrun, req limit 2 with ready low");
-    limits = '{2, 64, 64, 64};
-    relink_with_limits(limits, 252);
-    check_credits_settle("with a req limit of 2");
-    set_ready(0, READY_OFF, 0);
-    tx_script.push_back(request_of(layout_single(0, 1), layout_single(0, 1)));
-    wait_quiet(1'b0);
+    spend_req_credits(1);
     results = "";
     for (int distance = 1; distance <= 4; distance++) begin
       longint clear_edge;
@@ -5124,7 +5123,6 @@ module rxl_tb;
     longint read_before;
     longint expected_beat[4];
     real delay;
-    int cycles;
     bit taken;
     string answer;
     string beats;
@@ -5169,10 +5167,7 @@ module rxl_tb;
                            axi_rdata, old_value));
           answer = $sformatf("%h", axi_rdata);
         end
-        assert_cfg_port();
-        cycles = 4 + random_below(3);
-        #((2 * cycles * period_ns - 0.001) * 1ns);
-        cfg_rst_n = 1'b1;
+        hold_cfg_reset();
       end
     join
     while (cfg_in_reset)
