@@ -106,7 +106,9 @@ switch $step {
             detailed_placement
             estimate_parasitics -placement
         }
-        optimize_mirroring
+
+        # optimize_mirroring is left out because it breaks ties by the heap layout, which
+        # follows the checkout path and the environment, so one input gave two placements.
         check_placement -verbose
         report_check_types -max_slew -max_capacitance -max_fanout -violators
 
