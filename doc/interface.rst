@@ -300,6 +300,8 @@ Throughput
 
 The block takes a half every other cycle without end, whatever it carries. Each channel can deliver one beat every cycle when ``SKID_DEPTH`` is 3 or more, and reads one bank per cycle. At ``SKID_DEPTH`` = 2 a channel reads at most two beats in three cycles, and the even split below runs at 38.9 GB/s. At the full input rate every bank is written once per half, so four banks are free for reads in each cycle, and a load of eight valid slots per half needs every channel to read in every cycle. The block sustains that load when each channel's slots are split evenly between the two halves of the bank array that are written in turn, as in the layout req, wrh, req, wrh, wrd, io, wrd, io and in a layout where every channel's slots share one bank parity. With arbitrary slot positions the free banks of a cycle do not always hold a slot for every channel, so the delivered rate then depends on the skid depth, which lets a channel read ahead of its output. At ``SKID_DEPTH`` = 4 the block keeps up with four valid slots per half at arbitrary positions when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and the block delivers 41 to 44 GB/s above four slots per half. When the channels fall behind, credits return more slowly and the transmitter sends idle halves. No half is ever lost for this reason.
 
+Channels that wait for the same bank take turns at it. At each bank, the first slot of a half that reaches an idle channel goes first, and the other channels are served by least recent read of that bank, so two channels whose next slots lie in one bank alternate there. For example, take two channels whose slots all lie in one bank, each with the same number of slots waiting, both readies high and no half arriving. Once their skid buffers are empty, each channel presents one beat every other cycle, and neither presents more than two beats more than the other up to the cycle in which both are done.
+
 Credits and transmit side (east edge)
 -------------------------------------
 
