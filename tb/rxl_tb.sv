@@ -7,6 +7,7 @@ module rxl_tb;
   localparam bit [2:0] EMPTY = 3'd4;
   localparam int LATENCY_BOUND = 9;
   localparam int LATENCY_EMPTY = 7;
+  localparam int TURN_LEAD = 2;
   // Count a row as freeable only while each of its beats is among the first ten of its channel. A channel
   // reads at most its output register, six skid entries and the reads in flight ahead of its oldest beat.
   localparam int READ_AHEAD = 10;
@@ -424,6 +425,8 @@ module rxl_tb;
   longint stream_count = 0;
   longint last_bad_crc_edge = -1;
   longint beats_moved = 0;
+  longint channel_moves[4] = '{0, 0, 0, 0};
+  longint channel_last_move[4] = '{-1, -1, -1, -1};
   longint held_moved = 0;
   longint fec_moved = 0;
   int held_latency_checks = 0;
@@ -1335,6 +1338,8 @@ module rxl_tb;
       if (head.side[11])
         returns[c]++;
       beats_moved++;
+      channel_moves[c]++;
+      channel_last_move[c] = core_edge;
       held_moved += head.side[12];
       fec_moved += head.side[13];
       last_any_move_edge = core_edge;
@@ -3929,6 +3934,100 @@ module rxl_tb;
     set_ready_all(READY_ON, 100);
   endtask
 
+  // two channels taking turns at one bank
+
+  // Stall two channels, queue the same number of one-slot halves for each in one bank, alternating between
+  // them, and raise both readies at one edge with no half arriving. The bank serves the least recent reader,
+  // so neither channel may present more than TURN_LEAD beats more than the other until both are done.
+  task automatic bank_turn_case(int low, int high, int bank, int slots);
+    int channels[2];
+    layout_t layouts[2];
+    longint rise_edge;
+    longint moves_before[2];
+    longint done_edge[2];
+    int presented[2];
+    int difference;
+    int largest;
+    longint first_over;
+    int cycles;
+    channels = '{low, high};
+    note($sformatf("phase: bank turns of channels %0d and %0d in bank %0d, %0d slots each", low, high, bank, slots));
+    wait_quiet(1'b1);
+
+    // stall both channels
+    set_ready(low, READY_OFF, 0);
+    set_ready(high, READY_OFF, 0);
+    wait_cycles(4);
+
+    // queue alternating one-slot halves
+    for (int i = 0; i < 2; i++) begin
+      layouts[i] = layout_empty();
+      layouts[i][bank] = 3'(channels[i]);
+    end
+    for (int i = 0; i < slots; i++)
+      tx_script.push_back(request_of(layouts[0], layouts[1]));
+    wait_quiet(1'b0);
+    if (model.pending.size() != 0 || model.expected[low].size() != slots || model.expected[high].size() != slots)
+      fail($sformatf("bank turns: %0d and %0d beats queued on channels %0d and %0d, %0d halves unsettled, expected %0d each",
+                     model.expected[low].size(), model.expected[high].size(), low, high, model.pending.size(), slots));
+
+    // let both channels read ahead, then raise their readies together
+    wait_cycles(16);
+    @(posedge core_clk);
+    set_ready(low, READY_ON, 100);
+    set_ready(high, READY_ON, 100);
+    rise_edge = core_edge + 1;
+    for (int i = 0; i < 2; i++) begin
+      moves_before[i] = channel_moves[channels[i]];
+      done_edge[i] = -1;
+      presented[i] = 0;
+    end
+    @(negedge core_clk);
+
+    // compare the beats presented since the rise at every edge
+    largest = 0;
+    first_over = -1;
+    cycles = 0;
+    while ((done_edge[0] < 0 || done_edge[1] < 0) && cycles < 8 * slots) begin
+      @(negedge core_clk);
+      cycles++;
+      for (int i = 0; i < 2; i++) begin
+        presented[i] = int'(channel_moves[channels[i]] - moves_before[i]);
+        if (presented[i] >= slots && done_edge[i] < 0)
+          done_edge[i] = channel_last_move[channels[i]];
+      end
+      difference = presented[0] > presented[1] ? presented[0] - presented[1] : presented[1] - presented[0];
+      if (difference > largest)
+        largest = difference;
+      if (difference > TURN_LEAD && first_over < 0)
+        first_over = core_edge;
+    end
+    if (first_over >= 0)
+      fail($sformatf("bank turns: channels %0d and %0d in bank %0d differ by more than %0d beats from edge %0d (largest %0d, rise at %0d)",
+                     low, high, bank, TURN_LEAD, first_over, largest, rise_edge));
+    for (int i = 0; i < 2; i++)
+      if (done_edge[i] < 0)
+        fail($sformatf("bank turns: channel %0d presented %0d of %0d beats in %0d cycles after the rise at %0d", channels[i], presented[i],
+                       slots, cycles, rise_edge));
+    if (last_capture_edge >= rise_edge)
+      fail($sformatf("bank turns: a half was captured at %0d, after the readies rose at %0d", last_capture_edge, rise_edge));
+    note($sformatf("bank turns: channels %0d and %0d in bank %0d, readies high from edge %0d, largest difference %0d, last beats at %0d and %0d",
+                   low, high, bank, rise_edge, largest, done_edge[0], done_edge[1]));
+  endtask
+
+  // one bank per pair, spread over 0 to 7
+  task automatic bank_turns();
+    int pair;
+    pair = 0;
+    set_ready_all(READY_ON, 100);
+    for (int low = 0; low < CHANNELS; low++) begin
+      for (int high = low + 1; high < CHANNELS; high++) begin
+        bank_turn_case(low, high, (3 * pair) % SLOTS, 16);
+        pair++;
+      end
+    end
+  endtask
+
   // channels enabled again next to an idle one
 
   // Fill the halves with req and wrh at random or in two blocks. With req in slots 0 to 4 the head of wrh
@@ -4112,6 +4211,7 @@ module rxl_tb;
     enable_latency_cases();
     enable_write_cases();
     bank_hazards();
+    bank_turns();
     finish_test();
   endtask
 
@@ -5290,7 +5390,10 @@ module rxl_tb;
         case (test_name)
           "rows": cycle_rows(3);
           "overruns": overrun_partial();
-          default: bank_hazards();
+          default: begin
+            bank_hazards();
+            bank_turns();
+          end
         endcase
         finish_test();
       end
