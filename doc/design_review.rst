@@ -223,3 +223,8 @@ The interface specification was later compared with the RTL's behaviour at the p
      - low
      - The port table says that every other input of an uncorrectable beat is ignored, ``phy_seq`` included.
      - Bench ``test=replay``: an uncorrectable beat naming another flit in ``WAIT_FEC`` and in ``RUN``.
+   * - IR-15
+     - The specification said nothing of the order in which a bank serves the channels that wait for it, so a bank arbiter that always served the higher-numbered channel first passed every test (simulated with the arbiter's round-robin update inverted).
+     - medium
+     - The Throughput section says that the first slot of a half that reaches an idle channel goes first and the others are served by least recent read of the bank, and gives a bound that the ports show: two channels with equal backlogs in one bank present beats within two of each other until both are done.
+     - Bench ``test=conflict``: the bank turns of every pair of channels (the inverted update reaches a difference of 10 beats).
