@@ -56,6 +56,15 @@ namespace eval clock_sinks {
     return $pins
   }
 
+  # Pins without repeats, in the order of their names
+  # The timer's handles are addresses, so an order by handle changed with the checkout path and
+  # the environment, and with it the tree stage's buffers.
+  proc by_name {pins} {
+    set named {}
+    foreach pin $pins { dict set named [get_full_name $pin] $pin }
+    return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+  }
+
   # Flop and macro clock pins, clock gates excluded
   proc sink_pins {} {
     set pins {}
@@ -63,7 +72,7 @@ namespace eval clock_sinks {
       if {[regexp {^ICG} [get_property [$pin instance] ref_name]]} continue
       lappend pins $pin
     }
-    return [lsort -unique [concat $pins [macro_clock_pins]]]
+    return [by_name [concat $pins [macro_clock_pins]]]
   }
 
   # {clock arrival_ps} at a pin for one scene: the early (min) or late (max) rising arrival, with
@@ -117,7 +126,7 @@ namespace eval clock_sinks {
       dict set cells [get_full_name $inst] 1
     }
     set pins {}
-    foreach name [dict keys $cells] {
+    foreach name [lsort [dict keys $cells]] {
       foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock"] { lappend pins $pin }
     }
     return $pins
@@ -217,7 +226,7 @@ namespace eval clock_sinks {
         }
       }
     }
-    return [lmap iterm [lsort -unique $pins] { sta_pin $iterm }]
+    return [by_name [lmap iterm $pins { sta_pin $iterm }]]
   }
 
   # Worst transition at a pin in one scene, in ps
