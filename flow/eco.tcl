@@ -10,12 +10,14 @@
 # (route-2). The swaps are therefore made here through the timer, and the global router is never
 # started.
 #
-# Setup: cells on the worst path to each failing endpoint go to the fastest flavour (SL), while
-# the SL share stays under ECO_SL_SHARE of the standard cells. While hold is worse than before,
-# a round's swaps that lie on a failing hold path are undone, and those cells are not tried again.
-# Hold: cells on failing hold paths at the fast corner go one flavour slower (SL to L, L to R)
-# where setup through them keeps 40 ps at the slow corner; a round that makes setup worse is
-# undone on the setup paths it spoiled.
+# Setup: cells on the worst path to each endpoint under ECO_SETUP_TARGET go to the fastest
+# flavour (SL), while the SL share stays under ECO_SL_SHARE of the standard cells. While hold is
+# worse than before, a round's swaps that lie on a failing hold path are undone, and those cells
+# are not tried again.
+# Hold: cells on failing hold paths go one flavour slower (SL to L, L to R) where setup through
+# them keeps 40 ps at the slow corner; a round that makes setup worse is undone on the setup
+# paths it spoiled. Later rounds do the same for the hold paths under a margin at each corner of
+# both modes, each timed in a session of its own as sign-off times it.
 # Timing is brought fully up to date after each round. The result is then timed again in a
 # session of its own, from the database as written, and kept only if setup and hold are both no
 # worse than routed and every net keeps its wires; otherwise the routed database goes on unchanged.
@@ -49,17 +51,17 @@ if {[info exists ::env(ECO_VERIFY)]} {
   exit 0
 }
 
-# Hold in scan shift of a written database at one corner, in a session of its own (called by the
-# ECO below). It prints the worst hold slack of the shift mode and every cell on a path under the
-# margin. The session holds that corner alone, as sign-off does: the shift constraints count every
-# port from the register nearest the mean arrival, and with both corners loaded the timer picked
-# other registers and other paths than sign-off (clean-4: -9.4 ps elsewhere against sign-off's
-# -2.7 ps on axi_rresp[1], which the first shift step never touched).
-if {[info exists ::env(ECO_SHIFT)]} {
+# Timing of a written database in one mode at one corner, in a session of its own (called by
+# the ECO below). It prints the worst setup and hold slack and every cell on a hold path under the
+# margin. The session holds that corner alone, as sign-off does: the port budgets count from the
+# register nearest the mean arrival, and with both corners loaded the timer picked other
+# registers and other paths than sign-off (clean-4: -9.4 ps elsewhere against sign-off's -2.7 ps
+# on axi_rresp[1] in scan shift, which the first shift step never touched).
+if {[info exists ::env(ECO_SESSION)]} {
   set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
-  set process [dict get {slow SS fast FF} $::env(ECO_SHIFT_CORNER)]
-  read_db $flow_dir/$::env(ECO_SHIFT)
+  set process [dict get {slow SS typical TT fast FF} $::env(ECO_SESSION_CORNER)]
+  read_db $flow_dir/$::env(ECO_SESSION)
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212
@@ -67,7 +69,8 @@ if {[info exists ::env(ECO_SHIFT)]} {
   # passing a rising edge while scan_en is held at 1, which leaves the gated registers out of the
   # mean arrival; sign-off reads the sequential libraries without it, and so does this session,
   # from a copy written here into the flow folder.
-  file mkdir $flow_dir/eco_liberty
+  set copies $flow_dir/eco_liberty/$process
+  file mkdir $copies
   foreach vt {LVT RVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
       set library [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
@@ -75,31 +78,31 @@ if {[info exists ::env(ECO_SHIFT)]} {
         set text [exec zcat -f $library]
         set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text "" text]
         if {!$count} { error "eco: no clock-gate condition found in $library" }
-        set library $flow_dir/eco_liberty/asap7sc7p5t_SEQ_${vt}_${process}.lib
+        set library $copies/asap7sc7p5t_SEQ_${vt}_${process}.lib.[pid]
         set handle [open $library w]
         puts -nonewline $handle $text
         close $handle
       }
       read_liberty $library
+      if {$group eq "SEQ"} { file delete $library }
     }
   }
   foreach master {fakeram_256x128 fakeregfile_64x64} { read_liberty $platform_dir/lib/NLDM/$master.lib }
   read_spef $flow_dir/5_eco_start.spef
   set ::clock_tree_built 1
-  source constraints/rxl_top.shift.sdc
+  source constraints/rxl_top.$::env(ECO_SESSION_MODE).sdc
   read_spef $flow_dir/5_eco_start.spef
-  puts [format "eco-shift: %.3f" [worst_slack -min]]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $::env(ECO_SHIFT_MARGIN)] {
+  puts [format "eco-session: %.3f %.3f" [worst_slack -max] [worst_slack -min]]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $::env(ECO_SESSION_MARGIN)] {
     # The path's pins run from its end to the clock source; the data path starts after the
-    # launching register's clock pin, and the clock tree before it is left alone.
+    # launching register's clock pin, or at the input port, and the clock tree is left alone.
     set pins [lreverse [[$path_end path] pins]]
-    puts "eco-shift-end: [get_full_name [lindex $pins end]] [format %.1f [expr {[$path_end slack] * 1e12}]]"
+    puts "eco-session-end: [get_full_name [lindex $pins end]] [format %.1f [expr {[$path_end slack] * 1e12}]]"
     set start [lsearch -exact [lmap pin $pins { get_property $pin is_register_clock }] 1]
-    if {$start < 0} continue
     foreach pin [lrange $pins [expr {$start + 1}] end] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      puts "eco-shift-cell: [[$iterm getInst] getName]"
+      if {$iterm eq "NULL" || [get_property $pin is_clock]} continue
+      puts "eco-session-cell: [[$iterm getInst] getName]"
     }
   }
   exit 0
@@ -207,9 +210,9 @@ proc path_insts {path_end} {
   }
   return $insts
 }
-proc failing_insts {side count} {
+proc failing_insts {side count {limit 0}} {
   set insts {}
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max $limit] {
     dict for {inst pins} [path_insts $path_end] { dict lappend insts $inst {*}$pins }
   }
   return $insts
@@ -239,6 +242,9 @@ proc count_sl {block} {
 }
 
 # Setup rounds
+# They go on up to ECO_SETUP_TARGET, since sign-off times each corner in a session of its own
+# and its port budgets then count from other registers.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 5.0}]
 lassign [count_sl $block] cells sl
 set sl_cap [expr {int($sl_share * $cells)}]
 puts "eco: $sl of $cells standard cells are SL before the swaps; the cap is $sl_cap"
@@ -246,9 +252,9 @@ set swapped_setup 0
 set undone 0
 set held {}
 set timing [list $setup $setup_tns $hold $hold_tns]
-for {set round 1} {$round <= $rounds && [lindex $timing 0] < 0 && $sl < $sl_cap} {incr round} {
+for {set round 1} {$round <= $rounds && [lindex $timing 0] < $setup_target && $sl < $sl_cap} {incr round} {
   set this_round {}
-  foreach inst [dict keys [failing_insts max 2000]] {
+  foreach inst [dict keys [failing_insts max 2000 $setup_target]] {
     if {$sl >= $sl_cap} break
     set vt [flavour_of $inst]
     if {$vt eq "SL" || [dict exists $held $inst]} continue
@@ -415,33 +421,51 @@ for {set round 1} {$round <= 3} {incr round} {
 set left [slew_pins 320]
 puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
 
-# Hold in scan shift: the cells of shift-mode hold paths under ECO_SHIFT_MARGIN at either corner
-# go one flavour slower where functional setup through every pin of the cell keeps 40 ps. The
-# functional session above cannot time the shift mode, whose port budgets count from the mean
-# of all three trees, so each round writes the database and times that mode in a session of its
-# own. clean-4's sign-off missed output hold in shift by 2.7 ps at FF on axi_rresp[1].
+# Hold at each corner of both modes, as sign-off times it: the cells of hold paths under the
+# margin (ECO_HOLD_TARGET in the functional mode, ECO_SHIFT_MARGIN in scan shift) go one flavour
+# slower where functional setup through every pin of the cell keeps 40 ps. The session above
+# holds both corners, so its port budgets count from other registers than sign-off's, and it
+# cannot time scan shift, whose budgets count from the mean of all three trees. Each round
+# therefore writes the database and times every mode and corner in a session of its own, the six
+# side by side. clean-4's sign-off missed output hold in shift by 2.7 ps at FF on axi_rresp[1].
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 2.0}]
 set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 3.0}]
-set swapped_shift 0
-for {set round 1} {$round <= 4} {incr round} {
-  write_db $flow_dir/5_eco_shift.odb
-  set shift_hold 1e9
+set swapped_corner 0
+for {set round 1} {$round <= 5} {incr round} {
+  write_db $flow_dir/5_eco_check.odb
+  set sessions {}
+  foreach mode {func shift} margin [list $hold_target $shift_margin] {
+    foreach corner {slow typical fast} {
+      set command [list env ECO_SESSION=5_eco_check.odb ECO_SESSION_MODE=$mode ECO_SESSION_CORNER=$corner \
+        ECO_SESSION_MARGIN=$margin FLOW_DIR=$flow_dir openroad -exit -no_init -threads 1 flow/eco.tcl]
+      lappend sessions $mode $corner $margin [open "|$command 2>@1" r]
+    }
+  }
+
+  # Read every session, and stop at one that cannot be read
+  set short 0
   set names {}
-  foreach corner {slow fast} {
-    set report [exec env ECO_SHIFT=5_eco_shift.odb ECO_SHIFT_CORNER=$corner ECO_SHIFT_MARGIN=$shift_margin FLOW_DIR=$flow_dir \
-      openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
-    if {![regexp {eco-shift: (\S+)} $report -> corner_hold]} { error "eco: the shift-mode timing at $corner could not be read:\n$report" }
-    set shift_hold [expr {min($shift_hold, $corner_hold)}]
-    set ends [lmap {whole end} [regexp -all -inline -line {^eco-shift-end: (.*)$} $report] { set end }]
-    foreach end [lrange $ends 0 4] { puts "eco: shift hold at $corner, $end ps" }
-    lappend names {*}[lmap {whole name} [regexp -all -inline -line {^eco-shift-cell: (.*)$} $report] { set name }]
+  foreach {mode corner margin channel} $sessions {
+    set report [read $channel]
+    if {[catch {close $channel} message]} { error "eco: the $mode timing at $corner failed: $message\n$report" }
+    if {![regexp {eco-session: (\S+) (\S+)} $report -> corner_setup corner_hold]} {
+      error "eco: the $mode timing at $corner could not be read:\n$report"
+    }
+    puts [format "eco: round %d, %s at %s, setup %.1f ps, hold %.1f ps" $round $mode $corner $corner_setup $corner_hold]
+    if {$corner_hold < $margin} { set short 1 }
+    set ends [lmap {whole end} [regexp -all -inline -line {^eco-session-end: (.*)$} $report] { set end }]
+    foreach end [lrange $ends 0 4] { puts "eco: $mode hold at $corner, $end ps" }
+    lappend names {*}[lmap {whole name} [regexp -all -inline -line {^eco-session-cell: (.*)$} $report] { set name }]
   }
   set names [lsort -unique $names]
-  puts [format "eco: shift hold %.1f ps, %d cells on shift hold paths under %.1f ps" $shift_hold [llength $names] $shift_margin]
-  if {$shift_hold >= $shift_margin || $round == 4} break
+  puts "eco: round $round, [llength $names] cells on hold paths under their margin"
+  if {!$short || $round == 5} break
+
+  # Slow the cells where functional setup allows
   set this_round {}
   foreach name $names {
     set inst [get_cells -quiet $name]
-    if {[llength $inst] != 1} { error "eco: shift-mode cell $name not found" }
+    if {[llength $inst] != 1} { error "eco: hold-path cell $name not found" }
     set vt [flavour_of $inst]
     if {![dict exists $slower $vt]} continue
     set pins [lmap pin [get_pins -of_objects $inst] { if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} continue; set pin }]
@@ -456,12 +480,12 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set timing [timing_now]
   dict for {inst vt} $this_round { if {$vt eq "SL"} { incr sl -1 } }
-  incr swapped_shift [dict size $this_round]
-  puts "eco: shift round $round, [dict size $this_round] cells slowed, [timing_text $timing]"
+  incr swapped_corner [dict size $this_round]
+  puts "eco: hold round $round at every corner, [dict size $this_round] cells slowed, [timing_text $timing]"
   if {![dict size $this_round]} break
 }
-file delete $flow_dir/5_eco_shift.odb
-puts "eco: $swapped_shift cells slowed for hold in scan shift"
+file delete $flow_dir/5_eco_check.odb
+puts "eco: $swapped_corner cells slowed for hold at every corner"
 
 # Show that the wires are as routed
 set wires_after [wire_record $block]
