@@ -75,3 +75,13 @@ Full rebuilds at 086a237
      - be0f3d14
      - be0f3d14
      - not built
+   * - ``5_groute.odb``
+     - e3cdfeed (69,237,836 bytes)
+     - 12c89768 (69,237,828 bytes)
+     - not built
+   * - ``5_groute.gate``
+     - 3b02c32f
+     - 3b02c32f
+     - not built
+
+The two ``5_groute.odb`` files differ in the database's own layout from byte 679,611 on, where one groups a run of object numbers by six and four and the other by four and six. Both hold the same instances at the same places and orientations, and the same nets with the same connections in the same order and the same route guides, read back net by net, and the stage logs are equal but for run times and memory. Global route ended without overflow after 30 extra rounds in both, and its gate read ``core_clk`` -35.2 ps (within the 5% gate), ``noc_clk`` +28.8 ps, ``cfg_clk`` +323.0 ps and hold -1.4 ps (over the gate; ``make signoff`` routes on with ``ROUTE_GATE=report``).
