@@ -6,7 +6,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 The block is **not signed off**. The latest complete rebuild is clean-7, `make signoff` from a clean clone of 1f9f0e9 at 8 threads (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and of the testbench of 983ebc7, and its database is what the flow of 1f9f0e9 rebuilds. Its full sign-off run (signoff-17, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, `slack` and `clocks` failed and `electrical` open. Setup is met again in both modes at every corner (+3.9 ps at SS; clean-5: -5.6 ps), and so is hold in the functional mode. Three items miss, each now in `signoff/pending` (signoff-18, the slack, clocks and electrical checks again with that list, reads all three open): the output hold in scan shift at FF (-11.4 ps on 13 `axi_rdata` outputs; clean-5: +6.1 ps), the clock-path slew at TT (78.3 ps on 6 pins against 60; clean-5: 48.4 ps) and the signal slew (8 pins over 320 ps at SS, worst 356.7 ps on a long write-data wire; clean-5: 5 pins, 323.8 ps). signoff-19 ran the full sign-off again on the same database with the testbench of 2275e2e, which checks the interface specification as corrected by the design review's Interface review, and ends `SIGNOFF OPEN` with the same 24 checks passed and every miss under its pending row. The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure by more than on clean-5: insertion delay 387.9 ps at SS (limit 350; clean-5: 314.9), skew with the derates 126.3 ps at SS (limit 80; clean-5: 99.0), port-register spread 49.3 and 43.5 ps (limit 20) and 125 of 210 scheduled offsets. The tree stage's latency balancing put in more than twice the delay buffers of clean-5, and the cause was not traced. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
-clean-7 is no longer what `make signoff` rebuilds. `make signoff` at e13c434 built another layout on two other machines, which missed setup by 19.9 ps at SS and hold by 6.8 ps at SS and 3.4 ps at TT, because placement and the tree stage followed the checkout path and the environment (`runs/reproducibility.rst`). The flow now leaves out `optimize_mirroring` (abed427) and lists clock pins by name (12fc7b4), and its ECO stage times hold at every corner of both modes in sessions of one corner, as sign-off does, and closes setup to 5 ps (086a237). A rebuild of this flow, clean-8, was in detailed routing at this commit, and a second checkout under a bare environment (rep-8) had built databases equal to clean-8's through the tree stage, and a global route with the same instances, connections, guides and gate figures.
+clean-7 is no longer what `make signoff` rebuilds. `make signoff` at e13c434 built another layout on two other machines, which missed setup by 19.9 ps at SS and hold by 6.8 ps at SS and 3.4 ps at TT, because placement and the tree stage followed the checkout path and the environment (`runs/reproducibility.rst`). The flow now leaves out `optimize_mirroring` (abed427) and lists clock pins by name (12fc7b4), and its ECO stage times hold at every corner of both modes in sessions of one corner, as sign-off does, and closes setup to 5 ps (086a237). Two rebuilds of this flow, clean-8 under `make signoff` and rep-8 in a second checkout under a bare environment, built equal databases through the tree stage, and global routes with the same instances, connections, guides and gate figures. Their detailed routes then needed about 25 GB each, and the kernel stopped clean-8's for want of memory, so rep-8 alone was in detailed routing at this commit.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
