@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Up to e13c434 the result also followed the checkout path and the environment, and since 12fc7b4 two checkouts gave equal databases stage by stage as far as they were compared (``reproducibility.rst``). Release 1.0 is clean-2, and clean-7 is the latest complete rebuild.
+Every flow stage runs at 8 threads (``FLOW_THREADS`` in the Makefile), in CI's placement, in ``make signoff`` and in every run recorded from clean-1 on, because the placer, the tree builder and the routers give different results at different thread counts. route-1 and route-3 ran their stages at 6, 12 and 8 threads, and ``make`` does not rebuild them, so the figures of the README and the pending list come from clean-1 and later runs only. Up to e13c434 the result also followed the checkout path and the environment, and since 12fc7b4 two checkouts gave equal databases stage by stage as far as they were compared (``reproducibility.rst``). Release 1.0 is clean-2, and rep-8 is the latest rebuild.
 
 One row for each run that reached a stage worth keeping. WNS and TNS are setup at the slow corner on ``core_clk`` (the worst clock), with ideal clocks before the tree. Hold is the worst hold slack at the fast corner once the tree exists. Cells are the placed standard cells without taps and macros. Each run that decided something has a record beside this file.
 
@@ -525,3 +525,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 8920.9
      - 57443
      - clean_rebuild.rst
+   * - rep-8
+     - 086a237 (``make final ROUTE_GATE=report`` under ``env -i`` at 8 threads, then the Makefile's sign-off)
+     - 6_final, signoff-20
+     - +5.0
+     - 0
+     - +3.6 func (SS); -5.6 shift outputs (FF)
+     - 0
+     - 0 in sign-off and in the router's report
+     - 8924.8
+     - 57580
+     - clean_rebuild.rst, reproducibility.rst

@@ -87,3 +87,5 @@ Full rebuilds at 086a237
 The two ``5_groute.odb`` files differ in the database's own layout from byte 679,611 on, where one groups a run of object numbers by six and four and the other by four and six. Both hold the same instances at the same places and orientations, and the same nets with the same connections in the same order and the same route guides, read back net by net, and the stage logs are equal but for run times and memory. Global route ended without overflow after 30 extra rounds in both, and its gate read ``core_clk`` -35.2 ps (within the 5% gate), ``noc_clk`` +28.8 ps, ``cfg_clk`` +323.0 ps and hold -1.4 ps (over the gate; ``make signoff`` routes on with ``ROUTE_GATE=report``).
 
 Detailed routing took about 25 GB in each checkout, and with both side by side the kernel stopped clean-8's router for want of memory (48 GB on this machine), about half an hour into its first pass. rep-8 went on alone, so the routed databases were not compared.
+
+rep-8's database met setup and functional hold at every corner in its sign-off run (signoff-20, ``clean_rebuild.rst``), where the other machines' layouts of e13c434 had missed them.

@@ -2,11 +2,9 @@
 
 Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expansion controller. It takes 256-byte latency-optimized flits from the logical PHY as two 128-byte halves, checks the CRC of each half, follows the flit sequence for replay, and delivers the 16-byte slots of every accepted half on four credited channels (memory request, write header, write data and I/O). The block is `rxl_top`, implemented flat in ASAP7 at 1.0625 GHz with eight 256x128 data banks, four 64x64 slot queues and about 50,000 standard cells. A 576-bit fabric bus on its own clock passes through it from west to east in two register stages.
 
-![Final layout of run clean-7](runs/layout_final.png)
+![Final layout of run rep-8](runs/layout_final.png)
 
-The block is **not signed off**. The latest complete rebuild is clean-7, `make signoff` from a clean clone of 1f9f0e9 at 8 threads (record `runs/clean_rebuild.rst`). It is the first layout of the RTL of cf77686 (AXI4-Lite readies against `cfg_rst_n`) and of the testbench of 983ebc7, and its database is what the flow of 1f9f0e9 rebuilds. Its full sign-off run (signoff-17, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, `slack` and `clocks` failed and `electrical` open. Setup is met again in both modes at every corner (+3.9 ps at SS; clean-5: -5.6 ps), and so is hold in the functional mode. Three items miss, each now in `signoff/pending` (signoff-18, the slack, clocks and electrical checks again with that list, reads all three open): the output hold in scan shift at FF (-11.4 ps on 13 `axi_rdata` outputs; clean-5: +6.1 ps), the clock-path slew at TT (78.3 ps on 6 pins against 60; clean-5: 48.4 ps) and the signal slew (8 pins over 320 ps at SS, worst 356.7 ps on a long write-data wire; clean-5: 5 pins, 323.8 ps). signoff-19 ran the full sign-off again on the same database with the testbench of 2275e2e, which checks the interface specification as corrected by the design review's Interface review, and ends `SIGNOFF OPEN` with the same 24 checks passed and every miss under its pending row. The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure by more than on clean-5: insertion delay 387.9 ps at SS (limit 350; clean-5: 314.9), skew with the derates 126.3 ps at SS (limit 80; clean-5: 99.0), port-register spread 49.3 and 43.5 ps (limit 20) and 125 of 210 scheduled offsets. The tree stage's latency balancing put in more than twice the delay buffers of clean-5, and the cause was not traced. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
-
-clean-7 is no longer what `make signoff` rebuilds. `make signoff` at e13c434 built another layout on two other machines, which missed setup by 19.9 ps at SS and hold by 6.8 ps at SS and 3.4 ps at TT, because placement and the tree stage followed the checkout path and the environment (`runs/reproducibility.rst`). The flow now leaves out `optimize_mirroring` (abed427) and lists clock pins by name (12fc7b4), and its ECO stage times hold at every corner of both modes in sessions of one corner, as sign-off does, and closes setup to 5 ps (086a237). Two rebuilds of this flow, clean-8 under `make signoff` and rep-8 in a second checkout under a bare environment, built equal databases through the tree stage, and global routes with the same instances, connections, guides and gate figures. Their detailed routes then needed about 25 GB each, and the kernel stopped clean-8's for want of memory, so rep-8 alone was in detailed routing at this commit.
+The block is **not signed off**. The latest rebuild is rep-8, the flow of 086a237 from the tree stage to GDS (`make final ROUTE_GATE=report`, the first step of `make signoff`) in a clone under a bare environment at 8 threads, whose stages up to placement were built at abed427 with the same inputs, followed by the Makefile's sign-off command and the project's own scripts (record `runs/clean_rebuild.rst`). On two other machines, `make signoff` at e13c434 built layouts other than clean-7, which missed setup by 19.9 ps at SS and hold at SS and TT, because placement and the tree stage followed the checkout path and the environment. The flow now leaves out `optimize_mirroring` (abed427) and lists clock pins by name (12fc7b4), and two checkouts built equal databases through the tree stage and global routes with the same instances, connections, guides and gate figures (`runs/reproducibility.rst`). clean-8, `make signoff` in the second checkout, was stopped in detailed routing for want of memory beside rep-8, so the routed databases were not compared, and other machines were not tried. The ECO stage now times hold at every corner of both modes, one corner a session as sign-off does, and closes setup to 5 ps (086a237). rep-8's full sign-off run (signoff-20, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each now in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs; clean-7: -11.4 ps), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1, new), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure: insertion delay 383.2 ps at SS (limit 350), skew with the derates 140.9 ps at SS (limit 80), port-register spread 30.0 and 30.3 ps (limit 20) and 65 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -48,33 +46,33 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-19 `bench` (clean-7) |
-| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-19 `bench` |
-| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-19 `bench` |
-| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n`, and an idle channel enabled by a write at 9 edges around its capture, the bound checked at the 7 edges up to the capture | signoff-19 `bench`, all twelve runs |
-| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-19 `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-19 `mutants` |
+| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-20 `bench` (rep-8) |
+| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-20 `bench` |
+| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-20 `bench` |
+| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n`, and an idle channel enabled by a write at 9 edges around its capture, the bound checked at the 7 edges up to the capture | signoff-20 `bench`, all twelve runs |
+| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-20 `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-20 `mutants` |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
-| Global routing overflow | 0 | 0, after 21 extra rounds of the first route | clean-7 |
-| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -52.7 ps (gate missed; `make signoff` passes it with `ROUTE_GATE=report`), `noc_clk` +45.2 ps, `cfg_clk` +319.0 ps; hold +11.1 ps (clean-5: `core_clk` +10.3 ps) | clean-7 |
-| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | clean-7 |
-| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival: core 387.9 ps at SS (fails, pending), 276.1 ps at FF; noc 245.8 ps at SS, 162.1 ps at FF (clean-5: core 314.9 ps at SS) | clean-7, own script |
-| Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 126.3 ps at SS and 99.3 ps at FF (both fail); cfg 8.5 / 6.9; noc 41.6 / 33.1. Mean arrivals spread core 88.1 ps at SS (clean-5: 99.0 ps with the derates, 66.2 ps of mean arrivals) | clean-7, own script |
-| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 49.3 ps at SS and 43.5 at FF (fail; clean-5: 29.0 / 31.7); cfg 1.8 / 1.7; noc 12.9 / 10.8; sign-off's port skew passes for every clock (core 46.8 ps at SS against 47.1) | clean-7, signoff-17 |
-| Scheduled arrivals | within 15 ps of plan | 85 of 210 figures within (fails, pending); the eight banks 40 to 59 ps from plan at SS, queues 20 to 37 ps, the replay tracker's status registers 47 to 49 ps, bank arbiter registers up to 37 ps (clean-5: 142 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-7, own script |
-| Hold buffers | under 10% of cell area | 9.2% (8,033 cells, 819.8 um2, the routing stage's hold mends included) | clean-7, own script |
-| SLVT share | at most 28% of cells | 10.9% | clean-7, own script |
-| Signal routing layers | M2 to M7 | M2 to M7, nothing above (859,240 um of wire, 736,604 vias) | signoff-17 `routing`, clean-7 |
-| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup +3.9 ps at SS, +150.1 at TT, +204.9 at FF; hold in func +17.4 / +14.9 / +3.7 ps at SS / TT / FF; in shift the inputs +0.6 ps at FF and the outputs -11.4 ps at FF on 13 `axi_rdata` outputs (fails, pending), +10.7 at TT, +42.8 at SS; removal met (clean-5: setup -5.6 ps, shift outputs +6.1 ps) | signoff-17 |
-| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.99% | signoff-17 `ir` |
-| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-17, clean-7 |
-| Clock-path slew | 60 ps at TT (sign-off limit) | 78.3 ps at TT on 6 of 9,327 clock pins (fails, pending; worst `data_buffer.gen_bank[4].bank_row[2]`); own script 196.1 ps at SS and 191.6 ps at FF at `clkbuf_leaf_1_core_clk/A` (the SDC sets no limit); clean-5: 48.4 ps at TT | signoff-17, clean-7 |
-| Slew and capacitance of signal pins | sign-off limits | slew fails (pending): 8 pins over 320 ps at SS, 1 at TT and FF in both modes (worst `wire27743/A` 356.7 ps at SS, on a write-data net of queues 0 and 1); capacitance 15.4 fF against 23.0 (clean-5: 5 pins, 323.8 ps) | signoff-17 |
-| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-17 |
-| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-7 |
-| Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | clean-7 |
-| Cells and area | about 50,000 cells | 57,443 standard cells and 12 macros; 8,920.9 um2 of standard cells (clean-5: 54,588) | clean-7, signoff-17 |
-| Power on the workload | recorded | 109.1 mW at TT (clean-5: 105.6 mW) | signoff-17 `power` |
+| Global routing overflow | 0 | 0, after 30 extra rounds of the first route | rep-8 |
+| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -35.2 ps, `noc_clk` +28.8 ps, `cfg_clk` +323.0 ps; hold -1.4 ps (gate missed; `make signoff` passes it with `ROUTE_GATE=report`) (clean-7: `core_clk` -52.7 ps) | rep-8 |
+| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | rep-8 |
+| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival: core 383.2 ps at SS (fails, pending), 265.1 ps at FF; noc 230.0 ps at SS, 154.5 ps at FF (clean-7: core 387.9 ps at SS) | rep-8, own script |
+| Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 140.9 ps at SS and 105.4 ps at FF (both fail); cfg 7.9 / 6.0; noc 40.5 / 32.5. Mean arrivals spread core 99.8 ps at SS (clean-7: 126.3 ps with the derates) | rep-8, own script |
+| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 30.0 ps at SS and 30.3 at FF (fail; clean-7: 49.3 / 43.5); cfg 1.8 / 1.4; noc 12.5 / 9.9; sign-off's port skew fails for `core_clk` at SS (52.8 ps against 47.1, pending) and passes at TT and FF (46.4 / 43.7 ps) and for the other clocks | rep-8, signoff-20 |
+| Scheduled arrivals | within 15 ps of plan | 145 of 210 figures within (fails, pending); the eight banks 30 to 51 ps from plan at SS, queues 2 and 3 36 to 38 ps, the replay tracker's status registers 35 to 36 ps (clean-7: 85 of 210); `doc/clock_offsets.rst` still shows clean-2 | rep-8, own script |
+| Hold buffers | under 10% of cell area | 9.5% (8,322 cells, 846.3 um2, the routing stage's hold mends included) | rep-8, own script |
+| SLVT share | at most 28% of cells | 11.1% | rep-8, own script |
+| Signal routing layers | M2 to M7 | M2 to M7, nothing above (858,551 um of wire in the router's report, 733,348 vias) | signoff-20 `routing`, rep-8 |
+| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup +5.0 ps at SS, +119.2 at TT, +170.8 at FF; hold in func +3.6 / +8.2 / +4.2 ps at SS / TT / FF; in shift hold +3.6 / +5.7 / +4.2 ps and the outputs -5.6 ps at FF on 7 `axi_rdata` outputs (fails, pending), +16.9 at TT, +42.3 at SS; removal met (clean-7: setup +3.9 ps, shift outputs -11.4 ps) | signoff-20 |
+| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-20 `ir` |
+| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-20, rep-8 |
+| Clock-path slew | 60 ps at TT (sign-off limit) | 76.8 ps at TT on 5 of 9,327 clock pins (fails, pending; worst `data_buffer.gen_bank[4].bank_row[7]`); own script 172.1 ps at SS and 168.3 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); clean-7: 78.3 ps at TT | signoff-20, rep-8 |
+| Slew and capacitance of signal pins | sign-off limits | slew fails (pending): 4 pins over 320 ps at SS, 2 at TT and FF in both modes (worst `place9680/A` 406.4 ps at SS); capacitance 15.0 fF against 23.0 (clean-7: 8 pins, 356.7 ps) | signoff-20 |
+| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-20 |
+| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | rep-8 |
+| Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | rep-8 |
+| Cells and area | about 50,000 cells | 57,580 standard cells and 12 macros; 8,924.8 um2 of standard cells (clean-7: 57,443) | rep-8, signoff-20 |
+| Power on the workload | recorded | 108.7 mW at TT (clean-7: 109.1 mW) | signoff-20 `power` |
 
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
@@ -85,10 +83,10 @@ Known weaknesses:
 - One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
 - The `core_clk` tree of clean-7 is later and less even than clean-5's, though the stages before it differ only by the RTL of the AXI4-Lite readies, which changed synthesis and placement: the tree builder's latency balancing put in 1,413 delay buffers against 645, the latest sink moved from 354.7 to 376.5 ps on the tree stage's own estimate, and after routing the insertion delay is 387.9 ps at SS (limit 350), the skew with the derates 126.3 ps (limit 80), the port-register spread 49.3 ps (limit 20), and 125 of 210 scheduled figures are more than 15 ps from plan. Why the balancing added so many buffers was not traced. The tree stage's own balancing only adds delay and stops after ten rounds, and a balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes, at 46.8 ps against 47.1.
 - Eight pins exceed the 320 ps slew limit at SS on clean-7 (signoff-17), worst `wire27743/A` at 356.7 ps: `place9019` drives queue 1's `wdata_in[34]` and, about 116 um away, the repair buffer `wire27743`. Global route repairs slew with a 30% margin, and this net still exceeds the limit once routed. The ECO stage's slew step swaps the driver to a faster flavour and cannot shorten a wire. Six clock pins also exceed sign-off's clock slew limit of 60 ps at TT (78.3 ps at `data_buffer.gen_bank[4].bank_row[2]`). The worst is on a leaf of bank 4's gated clock whose buffer drives 8 registers spread over 84 by 69 um, since the tree builder put four row registers near the west edge on one leaf with four data registers 60 to 80 um east of them.
-- The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its shift-mode hold step slows the cells of shift hold paths one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
+- The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
 - Global route's closing report on clean-7 read `core_clk` at -52.7 ps, past the 5% gate, after its second setup repair had ended at +25.8 ps on its own estimate, on paths from `bank_arbiter.done_row` into `row_manager.freed_group`. The drop was not traced. Detailed routing and the ECO stage's 129 swaps to SL brought setup to +3.9 ps at SS.
 - The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. On clean-7 the eight banks are 40 to 59 ps from plan at SS and the queues 20 to 37 ps.
-- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root toward the `core_clk` mean of its own estimate (lead-1), and on clean-7 the `core_clk` mean rose after it, so the `cfg_clk` registers arrive 126 ps before it at SS (clean-5: 56 ps) and the `axi_rdata` outputs miss hold in scan shift by 11.4 ps at FF. The ECO stage's shift-mode step slowed 452 cells of shift hold paths and found none left to slow under its setup margin. It times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
+- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root toward the `core_clk` mean of its own estimate (lead-1), and on clean-7 the `core_clk` mean rose after it, so the `cfg_clk` registers arrive 126 ps before it at SS (clean-5: 56 ps) and the `axi_rdata` outputs miss hold in scan shift by 11.4 ps at FF. The ECO stage's shift-mode step slowed 452 cells of shift hold paths and found none left to slow under its setup margin. On rep-8 the `cfg_clk` registers arrive 117 ps before the `core_clk` mean at SS, and the ECO stage's hold rounds at every corner left the outputs at -5.6 ps at FF. It times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
 - The testbench's AXI4-Lite checker holds the readies to the specified outcome at every edge, but three cases of a `cfg_rst_n` are thin. Readies that rise during the reset, because an abandoned response met its ready input at the first low sample, are reached in one way only, 4 times per run. Whether an abandoned response still counts as waiting at the fourth low sample cannot be seen at the ports. The bench drives `bready` and `rready` together, so one kind released while the other still waits is run only in the older rounds of `reset_cfg`. The checker sees the readies only at edges, so a drop and rise between two edges would pass.
 - The bench holds the port rules corrected by the design review's Interface review mostly through directed cases, and some are thin. No directed case disables a channel after the capture and then delays its beat, so only random `CTRL` writes reach that exception of the latency bound, and only `wrd` and `io` are run as the channel enabled around its capture. No case makes a half with a slot of a held message's channel a credit overrun after the half 1 that should have completed it. Random traffic keeps six cycles clear of the `WAIT_FEC` timeout, so its exact edge is met by two cases only. The model gives back the credits of an overrun half when it settles the half, at `n + 3` at the latest, which is stricter than the specification's "in the following cycles".
