@@ -102,7 +102,7 @@ The CRC covers the 1036-bit message ``{phy_type, phy_half, phy_seq[9:0], phy_dat
 Beat order from the PHY
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The PHY presents each flit as its two raw halves (``phy_fec`` = 0), half 0 first. When its FEC finds an error in the flit, it then presents, before any half of a later flit and within 32 cycles of the flit's last raw half, either the corrected copy of both halves (``phy_fec`` = 1, half 0 first) or a single uncorrectable beat for that flit. When the FEC finds no error it presents neither, even when a CRC fails. Replayed flits are presented like new ones, raw halves first.
+The PHY presents each flit as its two raw halves (``phy_fec`` = 0), half 0 first. When its FEC finds an error in the flit, it then presents, before any half of a later flit and within 32 cycles of the flit's last raw half, either the corrected copy of both halves (``phy_fec`` = 1, half 0 first) or a single uncorrectable beat for that flit. When the FEC finds no error it presents neither, even when a CRC fails. Replayed flits are presented like new ones, raw halves first. The PHY never loses a flit.
 
 The transmitter holds at most 512 flits that have not been acknowledged, so that a position ahead of the expected one is never mistaken for a duplicate. Acknowledgements and replay requests reach it in the order in which the block issues them.
 

@@ -79,7 +79,6 @@ The project's own measurements (utilization, insertion delay, skew, offsets, hol
 Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Four mutants of the current draw survive (signoff-17 and signoff-19: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
-- A fault outside sign-off's draw, the bank arbiter's round-robin update inverted (`rxl_bank_arbiter.sv` line 233), passed all twelve bench runs until the conflict run gained its bank turns phase, which checks the order at a bank that the interface specification now states (Throughput). It fails there at a difference of 10 beats against the bound of 2, where the design reaches 1.
 - One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
 - The `core_clk` tree of clean-7 is later and less even than clean-5's, though the stages before it differ only by the RTL of the AXI4-Lite readies, which changed synthesis and placement: the tree builder's latency balancing put in 1,413 delay buffers against 645, the latest sink moved from 354.7 to 376.5 ps on the tree stage's own estimate, and after routing the insertion delay is 387.9 ps at SS (limit 350), the skew with the derates 126.3 ps (limit 80), the port-register spread 49.3 ps (limit 20), and 125 of 210 scheduled figures are more than 15 ps from plan. Why the balancing added so many buffers was not traced. The tree stage's own balancing only adds delay and stops after ten rounds, and a balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes, at 46.8 ps against 47.1.
 - Eight pins exceed the 320 ps slew limit at SS on clean-7 (signoff-17), worst `wire27743/A` at 356.7 ps: `place9019` drives queue 1's `wdata_in[34]` and, about 116 um away, the repair buffer `wire27743`. Global route repairs slew with a 30% margin, and this net still exceeds the limit once routed. The ECO stage's slew step swaps the driver to a faster flavour and cannot shorten a wire. Six clock pins also exceed sign-off's clock slew limit of 60 ps at TT (78.3 ps at `data_buffer.gen_bank[4].bank_row[2]`). The worst is on a leaf of bank 4's gated clock whose buffer drives 8 registers spread over 84 by 69 um, since the tree builder put four row registers near the west edge on one leaf with four data registers 60 to 80 um east of them.
