@@ -312,6 +312,23 @@ foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
   replace_cell $cell ICGx4_ASAP7_75t_SL
 }
 
+# Bring the core_clk pin level with the core's center
+# Among the test pins at the southwest corner, the pin fed a 206 um trunk to the root near the
+# core's center through two repeaters, 137 ps of the 383 ps insertion delay at SS (rep-8). The
+# pin moves up the west edge to mid-height here rather than in the floorplan, because placement
+# runs with ideal clocks and a moved pin gave another placement, 97 ps worse at SS (tree-pin-1).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set wanted [expr {([$core yMin] + [$core yMax]) / 2}]
+set track [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] 0]
+foreach candidate [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
+  if {abs($candidate - $wanted) < abs($track - $wanted)} { set track $candidate }
+}
+set pin_y [expr {$track / double($dbu)}]
+place_pin -pin_name core_clk -layer M6 -location [list 0.0345 $pin_y] -pin_size {0.069 0.032}
+puts [format "cts: core_clk pin at (0.0, %.3f)" $pin_y]
+
 # Build the trees
 # SLVT buffers keep the insertion delay at SS within its limit. The tree builder found no
 # master for its dummy loads (CTS-0118), so it runs without them. It builds the tree to the
@@ -323,11 +340,12 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_
   -macro_clustering_size 8 -macro_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
-# Upsize the repair buffers on the core_clk port net
-# The port sits at the southwest corner, and the tree builder's repair of the wire to the
-# tree roots chose BUFx6f cells. BUFx16f cells take about 8 ps off every sink at SS.
-set block [ord::get_db_block]
-set queue [list [[$block findBTerm core_clk] getNet]]
+set port_net [[$block findBTerm core_clk] getNet]
+
+# Upsize the repair buffers on the core_clk trunk
+# The tree builder's repair of the wire to the tree roots chose BUFx6f cells. BUFx16f cells
+# take about 8 ps off every sink at SS.
+set queue [list $port_net]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
@@ -413,6 +431,41 @@ foreach name $emptied {
 }
 puts "cts: $rehung registers moved to a nearer leaf, [llength $emptied] nets emptied"
 
+# Split far sinks off the tree buffers
+# The tree builder gives a gated tree of under 200 sinks no leaf buffers, so its inner buffers
+# drive registers themselves, and the rehang above sees only leaf buffers. On rep-8 one buffer
+# of bank 4's tree drove three data registers beside it and three row registers about 125 um
+# away, which read 76.8 ps of slew at TT against sign-off's 60. Sinks more than 40 um from
+# such a buffer, with others near it, get a buffer of their own halfway along the wire.
+estimate_parasitics -placement
+set tree_buffers [lsort [lmap inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![clock_adjust::is_tree_buffer $inst]} continue
+  $inst getName
+}]]
+set split 0
+foreach name $tree_buffers {
+  set driver [$block findInst $name]
+  set box [$driver getBBox]
+  set net [[$driver getFirstOutput] getNet]
+  set near 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [clock_adjust::is_tree_buffer [$iterm getInst]]} continue
+    set sink [[$iterm getInst] getBBox]
+    set distance [expr {(abs([$sink xMin] - [$box xMin]) + abs([$sink yMin] - [$box yMin])) / double($units)}]
+    if {$distance > 40.0} { lappend far $iterm } else { incr near }
+  }
+  if {!$near || ![llength $far]} continue
+  lassign [clock_adjust::center $far] x y
+  set location [list [expr {($x + [$box xMin] / double($units)) / 2.0}] [expr {($y + [$box yMin] / double($units)) / 2.0}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [lmap iterm $far { clock_sinks::sta_pin $iterm }] \
+    -location $location -buffer_name clock_split_buffer -net_name clock_split_net
+  estimate_parasitics -placement
+  puts [format "cts: %d far sinks of %s get a buffer at (%.1f, %.1f)" [llength $far] $name {*}$location]
+  incr split
+}
+puts "cts: $split tree buffers had far sinks split off"
+
 # Feed each deep gated tree from the core_clk tree net that fits its depth
 # A gate whose own tree takes more than 110 ps gets a buffer beside the driver of the tree
 # net whose arrival, plus that tree, comes nearest the mean of the free registers. Each net
@@ -470,33 +523,6 @@ foreach {clock_pin net box} $moves {
 foreach name $old_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { clock_adjust::prune $net }
-}
-
-# Start the noc_clk and cfg_clk trees close to the core_clk tree
-# In scan shift one tester clock drives all three trees and every port is timed against their
-# common mean, which the 8,000 core_clk registers set. Each root is delayed to within 10 ps of
-# core_clk's mean arrival, so that the noc_out and AXI4-Lite outputs keep their hold. noc_clk
-# stops at 300 ps, which leaves the tree's spread and routing under the 350 ps insertion limit;
-# cfg_clk has no insertion limit. With cfg_clk 40 ps ahead, clean-3 missed output hold in shift
-# by 9.3 ps at FF, and the paths from cfg_clk into core_clk, timed as synchronous, kept 122 ps
-# of setup, so they can take the later cfg_clk tree (lead-1).
-proc mean_arrival {clock} {
-  estimate_parasitics -placement
-  set arrivals [clock_sinks::arrivals [clock_sinks::sink_pins] slow]
-  return [clock_sinks::mean [dict values [dict get $arrivals $clock]]]
-}
-foreach {clock lead ceiling} {noc_clk 10.0 300.0 cfg_clk 10.0 1000.0} {
-  for {set added 0} {$added < 24} {incr added} {
-    set target [expr {min([mean_arrival core_clk] - $lead, $ceiling)}]
-    set mean [mean_arrival $clock]
-    puts [format "cts: %s mean arrival %.1f ps, target %.1f ps" $clock $mean $target]
-    if {$mean > $target - 15.0} break
-    set root [[[ord::get_db_block] findBTerm $clock] getNet]
-    set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
-    set center [clock_adjust::center [lmap pin $loads { sta::sta_to_db_pin $pin }]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $center \
-      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net
-  }
 }
 
 # Hang each macro clock pin on the leaf of its register tree that comes nearest its planned arrival
@@ -594,33 +620,19 @@ foreach {iterm root} $macro_clocks {
   puts [format "cts: %s branches from %s, planned %.0f ps" $name [$best getName] $planned]
 }
 
-# Balance the port registers of each clock
-# Only delay is cheap to add at a leaf, so every group is steered to its latest leaf.
-estimate_parasitics -placement
+# Port registers of each clock, balanced after the other leaves
 set port_pins [lmap pin [clock_sinks::port_register_pins] {
   if {[dict exists $scheduled [get_full_name $pin]]} continue
   set pin
 }]
 set port_names {}
 foreach pin $port_pins { dict set port_names [get_full_name $pin] 1 }
-set by_corner [dict create slow [clock_sinks::arrivals $port_pins slow] fast [clock_sinks::arrivals $port_pins fast]]
-dict for {clock times} [dict get $by_corner slow] {
-  set targets {}
-  foreach corner {slow fast} {
-    set times [dict get $by_corner $corner $clock]
-    set leaves {}
-    dict for {net pins} [clock_adjust::by_net [dict keys $times]] {
-      lappend leaves [clock_sinks::mean [lmap pin $pins { dict get $times $pin }]]
-    }
-    set center [expr {[tcl::mathfunc::max {*}$leaves] - 4.0}]
-    dict for {pin time} $times { dict set targets $pin $corner $center }
-  }
-  clock_adjust::steer "$clock port registers" clock_balance $targets 10
-}
 
 # Bring early leaves of each clock toward its latest
 # Gated and free branches come out of the tree builder up to 100 ps apart at SS, so leaves
-# more than 50 ps ahead of the latest sink are delayed to 30 ps ahead of it.
+# more than 25 ps ahead of the latest sink are delayed to 12 ps ahead of it. The derates alone
+# add about 30 ps of skew, and with a window of 50 ps and 6 rounds the mean arrivals at the end
+# of the stage spread 85.8 ps, against 64.9 ps with 25 ps and 12 rounds (tree-pin-1, tree-leaves-1).
 estimate_parasitics -placement
 set other_pins [lmap pin [clock_sinks::sink_pins] {
   set name [get_full_name $pin]
@@ -638,15 +650,40 @@ dict for {clock all_times} [dict get $by_corner slow] {
   set targets {}
   dict for {net pins} [clock_adjust::by_net [dict keys $times]] {
     set early [clock_sinks::mean [lmap pin $pins { dict get $times $pin }]]
-    if {$early > [dict get $latest slow] - 50.0} continue
+    if {$early > [dict get $latest slow] - 25.0} continue
     foreach pin $pins {
       foreach corner {slow fast} {
         set scale [expr {$corner eq "slow" ? 1.0 : 0.65}]
-        dict set targets $pin $corner [expr {[dict get $latest $corner] - 30.0 * $scale}]
+        dict set targets $pin $corner [expr {[dict get $latest $corner] - 12.0 * $scale}]
       }
     }
   }
-  if {[dict size $targets]} { clock_adjust::steer "$clock early leaves" clock_skew $targets 6 }
+  if {[dict size $targets]} { clock_adjust::steer "$clock early leaves" clock_skew $targets 12 }
+}
+
+# Balance the port registers of each clock on the mean of its unscheduled sinks
+# Sign-off times the ports against the mean arrival of every sink of the clock and holds the
+# port registers within 5% of the period of it. Steered to their own latest leaf ahead of the
+# early leaves, rep-8's port registers ended the stage 24 ps below that mean, and 8 of them
+# missed by up to 5.7 ps once routed. Only delay is cheap to add at a leaf, and the early
+# leaves have been brought up by now, so most groups are delayed.
+estimate_parasitics -placement
+set unscheduled [lmap pin [clock_sinks::sink_pins] {
+  if {[dict exists $scheduled [get_full_name $pin]]} continue
+  set pin
+}]
+set means {}
+foreach corner {slow fast} {
+  dict for {clock times} [clock_sinks::arrivals $unscheduled $corner] {
+    dict set means $corner $clock [clock_sinks::mean [dict values $times]]
+  }
+}
+dict for {clock times} [clock_sinks::arrivals $port_pins slow] {
+  set targets {}
+  foreach pin [dict keys $times] {
+    foreach corner {slow fast} { dict set targets $pin $corner [dict get $means $corner $clock] }
+  }
+  clock_adjust::steer "$clock port registers" clock_balance $targets 12
 }
 
 # Apply the planned offsets against the mean of each clock's unscheduled sinks
@@ -667,6 +704,33 @@ foreach corner {slow fast} {
   }
 }
 clock_adjust::steer "scheduled sinks" clock_offset $targets 8
+
+# Start the noc_clk and cfg_clk trees close to the core_clk tree
+# In scan shift one tester clock drives all three trees and every port is timed against their
+# common mean, which the 8,000 core_clk registers set. Each root is delayed to within 10 ps of
+# core_clk's mean arrival, so that the noc_out and AXI4-Lite outputs keep their hold. noc_clk
+# stops at 300 ps, which leaves the tree's spread and routing under the 350 ps insertion limit;
+# cfg_clk has no insertion limit. With cfg_clk 40 ps ahead, clean-3 missed output hold in shift
+# by 9.3 ps at FF, and the paths from cfg_clk into core_clk, timed as synchronous, kept 122 ps
+# of setup, so they can take the later cfg_clk tree (lead-1).
+proc mean_arrival {clock} {
+  estimate_parasitics -placement
+  set arrivals [clock_sinks::arrivals [clock_sinks::sink_pins] slow]
+  return [clock_sinks::mean [dict values [dict get $arrivals $clock]]]
+}
+foreach {clock lead ceiling} {noc_clk 10.0 300.0 cfg_clk 10.0 1000.0} {
+  for {set added 0} {$added < 24} {incr added} {
+    set target [expr {min([mean_arrival core_clk] - $lead, $ceiling)}]
+    set mean [mean_arrival $clock]
+    puts [format "cts: %s mean arrival %.1f ps, target %.1f ps" $clock $mean $target]
+    if {$mean > $target - 15.0} break
+    set root [[[ord::get_db_block] findBTerm $clock] getNet]
+    set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
+    set center [clock_adjust::center [lmap pin $loads { sta::sta_to_db_pin $pin }]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $center \
+      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net
+  }
+}
 
 # Legalize the tree and offset buffers
 detailed_placement

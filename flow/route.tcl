@@ -110,6 +110,19 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $congestion
   }
 
+  # Repair slew once more after the hold repair and mends
+  # They change nets after the second slew repair: on rep-8 a hold mend at queue 1's wdata_in[1]
+  # lengthened data_buffer.write_row[1], which read 441 ps at place9680/A on the global routes,
+  # and the stage ended with 20 pins over repair's 224 ps target.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 30
+  global_route -start_incremental
+  join_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -violators
+
   # Repair antennas on the global routes
   repair_antennas -iterations 5 -ratio_margin 20
   check_placement
