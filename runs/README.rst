@@ -536,3 +536,47 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - 8924.8
      - 57580
      - clean_rebuild.rst, reproducibility.rst
+   * - tree-pin-1
+     - 20dd175 with the pin moved in the floorplan (8 threads)
+     - 4_cts
+     - -110.2
+     - -2109.4
+     - +2.2 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_third.rst
+   * - tree-leaves-1
+     - 20dd175 with tree-pin-1's placement, early leaves 25/12 ps (4 threads)
+     - 4_cts
+     - -97.6
+     - -1431.7
+     - -2.7 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_third.rst
+   * - tree-port-1
+     - 20dd175 with tree-pin-1's placement, split, port step, root delays last (4 threads)
+     - 4_cts
+     - -110.0
+     - -3169.6
+     - -0.3 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_third.rst
+   * - tree-pin-2
+     - 20dd175 with rep-8's placement, pin moved in the tree stage (8 threads)
+     - 4_cts
+     - +1.8
+     - 0
+     - +3.3 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_third.rst
