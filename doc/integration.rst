@@ -193,7 +193,7 @@ Layout and abstract
      - ``tx_*``, ``axi_*``, ``noc_out_*`` (716 pins), with ``noc_out_*`` from y = 29.76 to 53.45 um
      - M4, M6
    * - West
-     - clocks, resets, ``scan_*``, ``test_mode``, ``noc_in_*`` (615 pins), with ``noc_in_*`` from y = 29.95 to 53.35 um and ``core_clk`` at y = 85.58 um
+     - clocks, resets, ``scan_*``, ``test_mode``, ``noc_in_*`` (615 pins), with ``noc_in_*`` from y = 29.95 to 53.35 um and the clocks, resets and test pins below them
      - M4, M6
 
 The abstract obstructs M1 to M9 and the threshold-voltage implant layers over the whole outline, so you route no wire over the block. Reach every signal pin from the block's edge, on its own layer. The signal wires inside the block run on M2 to M7, and nothing above M7. The die is 213.462 x 171.180 um, with the core inset by 1.08 um on every side.
