@@ -8,8 +8,9 @@ clock_sinks::load_constraints
 clock_sinks::load_parasitics $flow_dir $design_input
 
 # Latest late arrival at any register or macro clock pin, at each corner
-# The delay counts from the input of the first cell behind the clock port, since the driving
-# cell of the constraints stands outside the block. Both arrivals carry the late derates.
+# The delay counts from the clock port, so that the wire from the port to the first cell inside
+# the block is counted, and leaves out only the driving cell that the constraints place outside
+# the block: the arrival at the port is subtracted. Both arrivals carry the late derates.
 set sinks [clock_sinks::sink_pins]
 set limits {core_clk 350.0 noc_clk 350.0}
 foreach corner {slow fast} {
@@ -19,12 +20,8 @@ foreach corner {slow fast} {
       clock_sinks::judge "$clock insertion delay at $corner (ps)" "" 0
       continue
     }
-    set firsts {}
-    foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-      set time [lindex [clock_sinks::arrival [clock_sinks::sta_pin $iterm] $corner max] 1]
-      if {$time ne ""} { lappend firsts $time }
-    }
-    set port [expr {[llength $firsts] ? [tcl::mathfunc::min {*}$firsts] : ""}]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set port [expr {$source eq "" ? "" : [lindex [clock_sinks::arrival $source $corner max] 1]}]
     if {$port eq ""} {
       clock_sinks::judge "$clock arrival at its port at $corner (ps)" "" 0
       continue
