@@ -45,15 +45,14 @@ if {$design_input eq "1_synth.v"} {
 }
 
 # Set the wire models
-# The layer values are the platform's. The signal average is calibrated against the extracted
-# wires of clean-1: its extracted R and C over the placement estimate's length, so that it
-# carries the average detour of 1.24. The platform's pair was 250 ps too kind on the worst paths.
+# The signal pair is the extracted R and C of routed nets over the placement estimate's length,
+# so it carries the detour of routed wires, which the platform's pair underestimates.
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -resistance 0.0400 -capacitance 0.232
 
 # Estimate clock wires on M5, where the tree's long branches are routed
-# The calibrated clock pair (50.3 ohm/um, 0.195 fF/um) is mostly the leaf stubs on M2 and M3.
-# Built with it, the trees spread 425 ps at the tree stage (e2), against 125 ps with M5.
+# The calibrated clock pair (50.3 ohm/um, 0.195 fF/um) is mostly the leaf stubs on M2 and M3,
+# and does not fit the long branches that set the skew.
 set_wire_rc -clock -layer M5
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero.

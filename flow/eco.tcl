@@ -1,31 +1,13 @@
-# Timing ECO on the routed database: threshold-voltage swaps in place
+# Timing ECO by threshold-voltage swaps
 #
 # The kit's L, R and SL flavours of a cell differ only in their implant layers and share their
-# footprint, pins and other obstructions, so a swap between them leaves every routed wire valid
-# and needs no new routing, only a new GDS. Earlier rounds that moved cells or rerouted nets went
-# wrong on this database: rebuffering stopped on RSZ-0074 (eco-1), rerouting only the touched
-# nets crashed the router on stale guides (eco-2), rerouting every net from a new global route
-# left -539.1 ps setup and -128.2 ps hold from -225.9 and -52.9 (eco-3), and the resizer's own
-# swaps need the global router's incremental mode, after which sign-off found 908 nets open
-# (route-2). The swaps are therefore made here through the timer, and the global router is never
-# started.
-#
-# Setup: cells on the worst path to each endpoint under ECO_SETUP_TARGET go to the fastest
-# flavour (SL), while the SL share stays under ECO_SL_SHARE of the standard cells. While hold is
-# worse than before, a round's swaps that lie on a failing hold path are undone, and those cells
-# are not tried again.
-# Hold: cells on failing hold paths go one flavour slower (SL to L, L to R) where setup through
-# them keeps 40 ps at the slow corner; a round that makes setup worse is undone on the setup
-# paths it spoiled. Later rounds do the same for the hold paths under a margin at each corner of
-# both modes, each timed in a session of its own as sign-off times it.
-# Timing is brought fully up to date after each round. The result is then timed again in a
-# session of its own, from the database as written, and kept only if setup and hold are both no
-# worse than routed and every net keeps its wires; otherwise the routed database goes on unchanged.
+# footprint, pins and other obstructions, so a swap between them leaves every routed wire valid.
+# Cells are swapped through the timer alone and the global router is never started, because
+# moving cells or rerouting nets on this database either fails or leaves open nets and worse timing.
 
 # Extraction of the routed database, in a session of its own (called by the ECO below)
-# Extraction drops the router's patches from the database in memory, so a database written
-# after it lacks them: the GDS of a first swap ECO that extracted in the session that wrote it missed
-# four M2 patches on flops (eco-7, sign-off's gds/wires).
+# Extraction drops the router's patches from the database in memory, and a database written
+# after it would lack them.
 if {[info exists ::env(ECO_EXTRACT)]} {
   set design_input 5_route.odb
   source flow/common.tcl
@@ -52,11 +34,10 @@ if {[info exists ::env(ECO_VERIFY)]} {
 }
 
 # Timing of a written database in one mode at one corner, in a session of its own (called by
-# the ECO below). It prints the worst setup and hold slack and every cell on a hold path under the
-# margin. The session holds that corner alone, as sign-off does: the port budgets count from the
-# register nearest the mean arrival, and with both corners loaded the timer picked other
-# registers and other paths than sign-off (clean-4: -9.4 ps elsewhere against sign-off's -2.7 ps
-# on axi_rresp[1] in scan shift, which the first shift step never touched).
+# the ECO below)
+# The session loads that corner alone, as sign-off does. The port budgets count from the
+# register nearest the mean arrival, and with both corners loaded the timer picks other
+# registers, and so other paths, than sign-off.
 if {[info exists ::env(ECO_SESSION)]} {
   set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -336,12 +317,11 @@ for {set round 1} {$round <= $rounds && [lindex $timing 2] < 0} {incr round} {
 }
 puts "eco: $swapped_hold cells slowed for hold"
 
-# Slew: the driver of each pin whose slew at the slow corner comes within ECO_SLEW_MARGIN of
-# the limit goes one flavour faster (R to L, L to SL), since a faster flavour drives a sharper
-# edge. Global route repairs slew before detailed routing only, and on clean-3 two hold cells
-# of its repair drove their registers 17 um away at 333 ps against 320. A swap is undone where
-# hold through the driver would fall under ECO_SLEW_HOLD at the fast corner, or where the round
-# leaves worst setup or hold worse than before it.
+# Slew rounds
+# Drivers within ECO_SLEW_MARGIN of the limit at the slow corner go one flavour faster.
+# Global route repairs slew before detailed routing only, so routed hold cells can still drive
+# their loads over the limit. A swap is undone where hold through the driver falls under
+# ECO_SLEW_HOLD at the fast corner, or where the round leaves worst setup or hold worse.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10.0}]
 set slew_hold [expr {[info exists ::env(ECO_SLEW_HOLD)] ? $::env(ECO_SLEW_HOLD) : 3.0}]
 proc slew_pins {limit} {
@@ -372,8 +352,7 @@ set swapped_slew 0
 set slew_limit [expr {320.0 - $slew_margin}]
 
 # Repeat the swap a flavour at a time, up to three rounds
-# One round left 8 pins over the limit on clean-5, whose scan-enable buffer went from R to L and
-# still drove 340 ps.
+# One step from R to L can leave a heavily loaded driver, such as a scan-enable buffer, over the limit.
 for {set round 1} {$round <= 3} {incr round} {
   set before $timing
   set near [slew_pins $slew_limit]
@@ -421,13 +400,11 @@ for {set round 1} {$round <= 3} {incr round} {
 set left [slew_pins 320]
 puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
 
-# Hold at each corner of both modes, as sign-off times it: the cells of hold paths under the
-# margin (ECO_HOLD_TARGET in the functional mode, ECO_SHIFT_MARGIN in scan shift) go one flavour
-# slower where functional setup through every pin of the cell keeps 40 ps. The session above
-# holds both corners, so its port budgets count from other registers than sign-off's, and it
-# cannot time scan shift, whose budgets count from the mean of all three trees. Each round
-# therefore writes the database and times every mode and corner in a session of its own, the six
-# side by side. clean-4's sign-off missed output hold in shift by 2.7 ps at FF on axi_rresp[1].
+# Hold rounds at each corner of both modes
+# The session above loads both corners, so its port budgets count from other registers than
+# sign-off's, and it cannot time scan shift, whose budgets count from the mean of all three
+# trees. Each round writes the database and times the six modes and corners in sessions of
+# their own, side by side.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 2.0}]
 set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 3.0}]
 set swapped_corner 0
@@ -501,14 +478,16 @@ if {![regexp {eco-verify: (\S+) (\S+) (\S+) (\S+)} $verify -> new_setup new_setu
   error "eco: the timing of 5_eco_candidate.odb could not be read:\n$verify"
 }
 puts "eco: 5_eco_candidate.odb timed in a session of its own: [timing_text [list $new_setup $new_setup_tns $new_hold $new_hold_tns]]"
-# Hold counts as kept while it stays met or within 0.05 ps. A swap off the hold paths still
-# moves hold by a fraction of a ps, and clean-2 dropped 10.6 ps of setup for that.
+# Hold counts as kept while it stays met or within 0.05 ps
+# A swap off the hold paths still moves hold by a fraction of a ps, and a strict comparison
+# would throw away the setup that the swaps gained.
 set hold_kept [expr {$new_hold >= 0.0 || $new_hold >= $hold - 0.05}]
 if {$new_setup >= $setup && $hold_kept} {
   file rename -force $flow_dir/5_eco_candidate.odb $flow_dir/5_eco.odb
   puts "eco: 5_eco.odb holds the swaps"
 } else {
-  # file copy keeps the routed database's time, which made make run this stage again
+  # Touch the copy, because file copy keeps the routed database's time and make would
+  # then run this stage again
   file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
   file mtime $flow_dir/5_eco.odb [clock seconds]
   puts "eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged"

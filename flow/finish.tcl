@@ -11,14 +11,14 @@ if {$view eq ""} {
 
   # Fill every row
   # Only plain fillers go in after routing, because decap cells can break spacing to the wires.
-  # Each threshold voltage has its own implant layer, and a gap takes the filler of its
-  # neighbours' implant (DPL-0050 with the LVT fillers alone).
+  # Each threshold voltage has its own implant layer, so every flavour of filler is offered and
+  # a gap takes that of its neighbours (LVT fillers alone fail with DPL-0050).
   filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
   check_placement
 
   # Connect the supplies of every cell
   # Cells that a repair stage held with dont_touch are released first, because global_connect
-  # skips them (ODB-0383: 14,366 supply pins of the ECO's held delay cells were left open).
+  # skips them and leaves their supply pins open (ODB-0383).
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
   }
@@ -105,13 +105,11 @@ if {$view eq ""} {
   write_timing_model -library_name rxl_top_$view -cell_name rxl_top $flow_dir/rxl_top_$view.model.lib
 
   # Put the block's derates into the setup and hold arcs of the inputs
-  # write_timing_model leaves the session's derates out: the slow view of clean-3 came out byte
-  # for byte the same without them. The top derates the model's delay arcs (the outputs) by
-  # its own derates, but not its check arcs, so the inputs' setup and hold arcs of release 1.0
-  # were 16 to 37 ps optimistic at SS against flat timing (runs/handoff_views.rst). Each input's
-  # setup and hold values move by the slack that the derates take from it, edge by edge. The
-  # input delays count from the clock port for this, because the derated latency of a reference
-  # pin would otherwise enter the difference (13 ps on phy_data[0] of clean-3 at SS).
+  # write_timing_model leaves the session's derates out. The top derates the model's delay arcs
+  # (the outputs) by its own derates but not its check arcs, so each input's setup and hold
+  # values are moved by the slack that the derates take from it, edge by edge. The input delays
+  # count from the clock port here, because the derated latency of a reference pin would
+  # otherwise enter the difference.
   set source [open $flow_dir/rxl_top_$view.model.lib]
   set lines [split [read $source] "\n"]
   close $source

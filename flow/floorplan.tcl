@@ -78,9 +78,9 @@ set queue_y [expr {$core_y1 - $halo_y - $queue_height}]
 
 # Leave a corridor of rows between the bank tops and the queues
 # Macros block M2 and M4, the horizontal layers below M6, so with the queues right on the bank
-# halos no horizontal M2 or M4 track crossed the channel side above the band. The bank rd_out
-# nets, whose pins sit at the bank tops, then went round through the band at 2.2 times their
-# Steiner length (clean-1). The corridor takes them and the crossbar cells beside the pins.
+# halos no horizontal M2 or M4 track crosses the channel side above the band, and the bank
+# rd_out nets, whose pins sit at the bank tops, detour through the band. The corridor takes
+# those nets and the crossbar cells beside the pins.
 set corridor [expr {22 * $row_height}]
 set bank_y [expr {$queue_y - 2 * $halo_y - $corridor - $bank_height}]
 # The 576 pass-through wires run on M4 and M6, about 34 free tracks per um

@@ -37,7 +37,7 @@ foreach name {req wrh wrd io} quarter {0 1 2 3} {
 # The pass-through keeps to the band
 # The inputs also take 20 um of the west edge below the band. Within the band alone the
 # 576 input wires and the 576 wires that leave stage one share the horizontal tracks of
-# the stage-one fence, and the first global route overflowed there.
+# the stage-one fence and overflow them.
 set noc_in_y0 [expr {$band_y0 - 20.0}]
 set_io_pin_constraint -pin_names [get_ports noc_in_*] -region left:$noc_in_y0-$band_y1
 set_io_pin_constraint -pin_names [get_ports noc_out_*] -region right:$band_y0-$band_y1
@@ -48,9 +48,8 @@ set_io_pin_constraint -pin_names [get_ports axi_*] -region right:$band_y1-$core_
 set_io_pin_constraint -pin_names [get_ports {*_clk *_rst_n scan_* test_mode}] -region left:$core_y0-$noc_in_y0
 
 # Place the clock pins apart
-# Clock nets carry double spacing, and with the clock pins at the minimum pitch among the test
-# pins, detailed routing left five spacing markers at them. Each clock pin gets its own M6 track
-# 3 um apart, and the 2 um around it stay free of other pins.
+# Clock nets carry double spacing, which the minimum pin pitch breaks at the pins. Each clock
+# pin gets its own M6 track 3 um apart, and the 2 um around it stay free of other pins.
 set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
 set pin_exclusions {}
 foreach clock {core_clk noc_clk cfg_clk} offset {6.0 9.0 12.0} {

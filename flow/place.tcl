@@ -60,9 +60,8 @@ switch $step {
         buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
         # Take the buffers off the pass-through inputs
-        # Placed against the west edge, the 576 buffers filled the first 5 um of the
-        # stage-one fence to 70% and its tracks overflowed, so each input drives its
-        # register directly.
+        # The 576 buffers crowd the west end of the stage-one fence and overflow its
+        # tracks, so each input drives its register directly.
         set input_buffers {}
         foreach bterm [$block getBTerms] {
             if {![string match noc_in_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
@@ -108,7 +107,7 @@ switch $step {
         }
 
         # optimize_mirroring is left out because it breaks ties by the heap layout, which
-        # follows the checkout path and the environment, so one input gave two placements.
+        # follows the checkout path and the environment, so placement would not be repeatable.
         check_placement -verbose
         report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -57,8 +57,8 @@ namespace eval clock_sinks {
   }
 
   # Pins without repeats, in the order of their names
-  # The timer's handles are addresses, so an order by handle changed with the checkout path and
-  # the environment, and with it the tree stage's buffers.
+  # The timer's handles are addresses, so an order by handle changes with the checkout path and
+  # the environment, and the tree stage's buffers with it.
   proc by_name {pins} {
     set named {}
     foreach pin $pins { dict set named [get_full_name $pin] $pin }

@@ -106,7 +106,7 @@ foreach corner {slow fast} {
     clock_sinks::judge "$clock skew with derates at $corner (ps)" $skew 80.0
   }
 
-  # Port registers around their mean (design review DR-9)
+  # Port registers around their mean
   dict for {clock pins} [clock_sinks::arrivals $ports $corner] {
     set times [dict values $pins]
     set mean [clock_sinks::mean $times]

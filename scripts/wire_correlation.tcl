@@ -204,7 +204,7 @@ if {$stage ne "compare"} {
 }
 
 # Calibrated wire models, applied when CORRELATION_MODEL is calibrated
-# Each pair is the extracted total of clean-1 over the placement estimate's length.
+# Each pair is the extracted total of routed nets over the placement estimate's length.
 set calibrated_model {
   signal {-resistance 0.0400 -capacitance 0.232}
   clock {-resistance 0.0503 -capacitance 0.195}

@@ -1,4 +1,4 @@
-# Worst setup and hold paths of one mode at each corner, for the run records
+# Worst setup and hold paths of one mode at each corner
 # Reads the stage named by CHECK_DB (the final database by default) with its extracted
 # parasitics, in the mode named by CHECK_MODE. It judges nothing; sign-off judges timing.
 
