@@ -34,8 +34,8 @@ if {$step eq "global"} {
   pin_access
   set congestion $flow_dir/reports/5_groute_congestion.rpt
   # Give the fifth of the nets with the least slack layers by their resistance
-  # Without it the long bank-read and crossbar nets were routed on M2 and M3 and took up to
-  # 660 ps of wire (e8); with it the trial route of the same tree gained 338 ps (e9).
+  # Without it the long bank-read and crossbar nets go to M2 and M3, whose wire delay on
+  # them is several hundred ps.
   if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose \
       -critical_nets_percentage 20 -resistance_aware} message]} {
     write_db $flow_dir/5_groute_failed.odb
@@ -43,10 +43,8 @@ if {$step eq "global"} {
   }
 
   # Repair on the global routes
-  # Slew keeps 30% of its limit: routed in detail, clean-1 had 866 pins over the slow limit
-  # where its global routes showed almost none, and on clean-5 the scan-enable pins of
-  # row_manager.readers read 247.8 ps on the global routes and 323.8 ps routed, 1.31 times as
-  # much. At 224 ps that ratio stays under the 320 ps limit.
+  # Slew keeps 30% of its limit, because routed slews come out up to 1.31 times those of the
+  # global routes, and 224 ps times that stays under the 320 ps limit.
   estimate_parasitics -global_routing
   repair_design -slew_margin 30
   global_route -start_incremental
@@ -54,12 +52,9 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
-  # Setup keeps 25 ps: clean-5 lost 23 ps from its global routes (+10.3 ps) to the routed
-  # wires (-12.7 ps) on the bank arbiter's grant loop.
+  # Setup keeps 25 ps for what detailed routing takes from the bank arbiter's grant loop
   repair_timing -setup -setup_margin 25 -skip_last_gasp
-  # Hold keeps 15 ps: with 5 ps, routing in detail turned -6.4 ps at global route into -11.8 ps
-  # with 155.7 ps of negative slack over many endpoints (route-4). 15 ps took groute-8's hold
-  # from -8.1 to +9.0 ps with 1,342 more buffers and no loss of setup (hold-margin-1).
+  # Hold keeps 15 ps for what detailed routing takes from it
   repair_timing -hold -hold_margin 15
   global_route -start_incremental
   join_fences
@@ -67,11 +62,8 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $congestion
 
   # Repair slew and setup again on the legalized hold repair
-  # Hold cells can drive a whole long wire, as the delay cell at noc_in_data[192] did on clean-2.
-  # On groute-tree-4 hold repair and its legalization took setup from +10.2 to -50.7 ps. A second
-  # setup pass got back to +10.2 ps with 14 resized cells, 11 of them swapped in threshold
-  # voltage, and slew repair then took noc_clk from +20.9 to +67.9 ps with 61 buffers, both
-  # with hold unchanged (hold-setup-1).
+  # A hold cell can end up driving a whole long wire, and its legalization moves cells on
+  # setup paths.
   estimate_parasitics -global_routing
   repair_design -slew_margin 30
   repair_timing -setup -setup_margin 25 -skip_last_gasp
@@ -81,8 +73,7 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $congestion
 
   # Mend the hold endpoints that repair left under 5 ps (RSZ-0064) with a delay cell before
-  # the load pin alone. groute-8 left one such scan input, which a delay cell took from -8.1
-  # to +4.2 ps with no change to setup.
+  # the load pin alone
   estimate_parasitics -global_routing
   # The endpoints are read in full before the first insertion, which renews the timing graph.
   set mends {}
@@ -110,12 +101,11 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $congestion
   }
 
-  # Repair slew once more after the hold repair and mends
-  # They change nets after the second slew repair: on rep-8 a hold mend at queue 1's wdata_in[1]
-  # lengthened data_buffer.write_row[1], which read 441 ps at place9680/A on the global routes,
-  # and the stage ended with 20 pins over repair's 224 ps target.
+  # Repair slew and setup once more after the hold repair and mends
+  # A hold mend lengthens the net it cuts, and the slew buffers sit on setup paths.
   estimate_parasitics -global_routing
   repair_design -slew_margin 30
+  repair_timing -setup -setup_margin 25 -skip_last_gasp
   global_route -start_incremental
   join_fences
   detailed_placement
