@@ -8,9 +8,9 @@ clock_sinks::load_constraints
 clock_sinks::load_parasitics $flow_dir $design_input
 
 # Latest late arrival at any register or macro clock pin, at each corner
-# The delay counts from the clock port, so that the wire from the port to the first cell inside
-# the block is counted, and leaves out only the driving cell that the constraints place outside
-# the block: the arrival at the port is subtracted. Both arrivals carry the late derates.
+# Count from the clock edge at the port, so that the wire to the first cell inside the block
+# counts. The timer reads the port at 0 and puts the delay of the constraints' driving cell into
+# the arrivals behind it, so the figure includes that cell. Both arrivals carry the late derates.
 set sinks [clock_sinks::sink_pins]
 set limits {core_clk 350.0 noc_clk 350.0}
 foreach corner {slow fast} {
