@@ -16,10 +16,9 @@ namespace eval clock_adjust {
   }
 
   # Balancing buffers from the least delay to the most, so that a group moves in steps of a few ps
-  # Every step drives a leaf of about 35 clock pins within 60 ps of slew at TT. The delay comes
-  # from the threshold voltage, not from a weak drive: the BUFx2 and BUFx3 steps of the first
-  # ladder left 970 clock pins over 60 ps at TT on groute-8 (clock-slew-1). A group that needs
-  # more than the last step gets a second buffer.
+  # Every step drives a leaf of about 35 clock pins within 60 ps of slew at TT, so the delay
+  # comes from the threshold voltage and not from a weak drive. A group that needs more than
+  # the last step gets a second buffer.
   variable ladder {
     BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R
     BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_R
@@ -192,8 +191,8 @@ namespace eval clock_adjust {
 
   # Feed a late group of scheduled pins through a buffer of its own, tapped one level up the tree,
   # so that the later steering only has to add delay
-  # A macro's clock pins get a tap of their own. On clean-3's tree stage one tap at the center of
-  # queue 2's two clock pins and nine grant-select registers, 26 um apart, took queue 2 to 358 ps.
+  # A macro's clock pins get a tap of their own, because a tap shared with registers sits at
+  # their common center and the wire to the macro makes it late.
   proc tap_up {net pins} {
     set driver [driver_inst $net]
     if {$driver eq "NULL" || ![is_tree_buffer $driver] || [string match clock_* [$driver getName]]} { return 0 }
@@ -313,10 +312,8 @@ foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
 }
 
 # Bring the core_clk pin level with the core's center
-# Among the test pins at the southwest corner, the pin fed a 206 um trunk to the root near the
-# core's center through two repeaters, 137 ps of the 383 ps insertion delay at SS (rep-8). The
-# pin moves up the west edge to mid-height here rather than in the floorplan, because placement
-# runs with ideal clocks and a moved pin gave another placement, 97 ps worse at SS (tree-pin-1).
+# The pin moves up the west edge to mid-height here rather than in the floorplan, because
+# placement runs with ideal clocks and a pin moved there changes the placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -371,18 +368,15 @@ if {[llength $delay_buffers]} {
 puts "cts: [llength $delay_buffers] delay buffers removed"
 
 # Legalize the tree before reading arrivals
-# The tree builder places buffers inside the exclusive noc fences, and the final legalization
-# moved them out after the balancing, which left the unpacker port registers 18 ps earlier at SS.
+# The tree builder places buffers inside the exclusive noc fences, and a legalization after
+# the balancing would move them out and shift the leaves behind them.
 detailed_placement
 
 # Rehang the registers far from their leaf
-# The builder's clustering can give a leaf registers far apart, and repairs the long leaf net
-# with wire buffers. On clean-2's placement one noc_clk leaf held nine registers of stage one
-# and four of stage two, 190 um apart, and on clean-3's a wire buffer 96 um from its leaf fed
-# a group of noc_clk registers. Such a group sets the latest arrival of its clock, and the port
-# balancing then steers every other leaf to it (noc_clk at 353 ps, over the insertion limit).
-# A register more than 40 um from its leaf buffer, wire buffers included, moves to the nearest
-# leaf buffer of the same tree.
+# The builder's clustering can give a leaf registers far apart and repair the long leaf net
+# with wire buffers, and such a group then sets the latest arrival of its clock. A register
+# more than 40 um from its leaf buffer, wire buffers included, moves to the nearest leaf
+# buffer of the same tree.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_drivers {}
 foreach inst [$block getInsts] {
@@ -433,10 +427,9 @@ puts "cts: $rehung registers moved to a nearer leaf, [llength $emptied] nets emp
 
 # Split far sinks off the tree buffers
 # The tree builder gives a gated tree of under 200 sinks no leaf buffers, so its inner buffers
-# drive registers themselves, and the rehang above sees only leaf buffers. On rep-8 one buffer
-# of bank 4's tree drove three data registers beside it and three row registers about 125 um
-# away, which read 76.8 ps of slew at TT against sign-off's 60. Sinks more than 40 um from
-# such a buffer, with others near it, get a buffer of their own halfway along the wire.
+# drive registers themselves, and the rehang above sees only leaf buffers. Sinks more than
+# 40 um from such a buffer, with others near it, get a buffer of their own halfway along the
+# wire, to keep the clock slew of the far pins.
 estimate_parasitics -placement
 set tree_buffers [lsort [lmap inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![clock_adjust::is_tree_buffer $inst]} continue
@@ -575,10 +568,9 @@ foreach {iterm root} $macro_clocks {
 # A leaf of the balanced tree comes at most a few ps before the mean, so a macro planned 30 ps
 # or more ahead gets a buffer placed beside the driver of the inner tree net whose arrival
 # fits its plan, and only that buffer loads the net. The long wire to the macro is on the
-# buffer's own net, because macro pins hung straight on inner nets slowed every leaf below
-# them and the balancing then pulled the whole tree later (runs/closure_trials.rst). Each net
-# serves one macro, because the steering below gathers the pins of one net behind a single
-# tap buffer at their center, which left two banks 50 to 60 ps late at SS.
+# buffer's own net, because macro pins hung straight on inner nets slow every leaf below
+# them. Each net serves one macro, because the steering below gathers the pins of one net
+# behind a single tap buffer at their center.
 estimate_parasitics -placement
 set branched {}
 foreach {iterm root} $macro_clocks {
@@ -630,9 +622,8 @@ foreach pin $port_pins { dict set port_names [get_full_name $pin] 1 }
 
 # Bring early leaves of each clock toward its latest
 # Gated and free branches come out of the tree builder up to 100 ps apart at SS, so leaves
-# more than 25 ps ahead of the latest sink are delayed to 12 ps ahead of it. The derates alone
-# add about 30 ps of skew, and with a window of 50 ps and 6 rounds the mean arrivals at the end
-# of the stage spread 85.8 ps, against 64.9 ps with 25 ps and 12 rounds (tree-pin-1, tree-leaves-1).
+# more than 25 ps ahead of the latest sink are delayed to 12 ps ahead of it. The window is
+# narrow because the derates alone add about 30 ps of skew.
 estimate_parasitics -placement
 set other_pins [lmap pin [clock_sinks::sink_pins] {
   set name [get_full_name $pin]
@@ -663,10 +654,8 @@ dict for {clock all_times} [dict get $by_corner slow] {
 
 # Balance the port registers of each clock on the mean of its unscheduled sinks
 # Sign-off times the ports against the mean arrival of every sink of the clock and holds the
-# port registers within 5% of the period of it. Steered to their own latest leaf ahead of the
-# early leaves, rep-8's port registers ended the stage 24 ps below that mean, and 8 of them
-# missed by up to 5.7 ps once routed. Only delay is cheap to add at a leaf, and the early
-# leaves have been brought up by now, so most groups are delayed.
+# port registers within 5% of the period of it. This step runs after the early leaves, which
+# raise that mean, and since only delay is cheap to add at a leaf, most groups are delayed.
 estimate_parasitics -placement
 set unscheduled [lmap pin [clock_sinks::sink_pins] {
   if {[dict exists $scheduled [get_full_name $pin]]} continue
@@ -710,9 +699,8 @@ clock_adjust::steer "scheduled sinks" clock_offset $targets 8
 # common mean, which the 8,000 core_clk registers set. Each root is delayed to within 10 ps of
 # core_clk's mean arrival, so that the noc_out and AXI4-Lite outputs keep their hold. noc_clk
 # stops at 300 ps, which leaves the tree's spread and routing under the 350 ps insertion limit;
-# cfg_clk has no insertion limit. With cfg_clk 40 ps ahead, clean-3 missed output hold in shift
-# by 9.3 ps at FF, and the paths from cfg_clk into core_clk, timed as synchronous, kept 122 ps
-# of setup, so they can take the later cfg_clk tree (lead-1).
+# cfg_clk has no insertion limit, and the paths from cfg_clk into core_clk, timed as
+# synchronous, have the setup to take the later cfg_clk tree.
 proc mean_arrival {clock} {
   estimate_parasitics -placement
   set arrivals [clock_sinks::arrivals [clock_sinks::sink_pins] slow]
