@@ -580,3 +580,58 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not read
      - not read
      - cts_third.rst
+   * - tree-base-3
+     - b5bce19, placement and tree stage rebuilt on a new machine (8 threads)
+     - 4_cts
+     - -16.0
+     - -26.2
+     - +3.3 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst
+   * - tree-pinbuf-1
+     - b454d44 with a buffer beside the core_clk pin (8 threads)
+     - 4_cts
+     - -63.0
+     - -37367.9
+     - +3.0 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst
+   * - tree-pct-1
+     - b454d44 with the early leaves aimed at the 90th percentile (8 threads)
+     - 4_cts
+     - +0.6
+     - 0
+     - +4.5 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst
+   * - tree-corner-1
+     - b454d44 with each group judged at its later corner (8 threads)
+     - 4_cts
+     - -7.9
+     - -7.9
+     - +0.3 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst
+   * - rep-10
+     - d86fcb4 from global route, on tree-base-3 (8 threads)
+     - 5_groute; detailed route not finished
+     - -56.5
+     - -433.3
+     - +5.4 (global route)
+     - 0, after 28 extra rounds
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst

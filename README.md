@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run rep-8](runs/layout_final.png)
 
-The block is **not signed off**. The latest rebuild is rep-8, the flow of 086a237 from the tree stage to GDS (`make final ROUTE_GATE=report`, the first step of `make signoff`) in a clone under a bare environment at 8 threads, whose stages up to placement were built at abed427 with the same inputs, followed by the Makefile's sign-off command and the project's own scripts (record `runs/clean_rebuild.rst`). On two other machines, `make signoff` at e13c434 built layouts other than clean-7, which missed setup by 19.9 ps at SS and hold at SS and TT, because placement and the tree stage followed the checkout path and the environment. The flow now leaves out `optimize_mirroring` (abed427) and lists clock pins by name (12fc7b4), and two checkouts built equal databases through the tree stage and global routes with the same instances, connections, guides and gate figures (`runs/reproducibility.rst`). clean-8, `make signoff` in the second checkout, was stopped in detailed routing for want of memory beside rep-8, so the routed databases were not compared, and other machines were not tried. The ECO stage now times hold at every corner of both modes, one corner a session as sign-off does, and closes setup to 5 ps (086a237). rep-8's full sign-off run (signoff-20, recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each now in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs; clean-7: -11.4 ps), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1, new), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure: insertion delay 383.2 ps at SS (limit 350), skew with the derates 140.9 ps at SS (limit 80), port-register spread 30.0 and 30.3 ps (limit 20) and 65 of 210 scheduled offsets. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The last finished layout is rep-8, the flow of 086a237 from the tree stage to GDS on a placement built at abed427 with the same inputs (record `runs/clean_rebuild.rst`). Its sign-off run signoff-20 (recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure. The flow at the head of the repository changes the tree stage (the `core_clk` pin at mid-height of the west edge, far sinks split off, port registers balanced on the clock's mean, the root delays last) and global route (slew and setup repaired once more after the hold mends), and no layout of it has been finished. Its placement and tree stage gave equal figures on two machines (tree-base-3), and its global route (rep-10) missed the setup gate by 9.5 ps (`runs/cts_fourth.rst`). The insertion delay is now counted from the clock port, and rep-8's figure in the table below was counted from the first cell behind it. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -56,7 +56,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Global routing overflow | 0 | 0, after 30 extra rounds of the first route | rep-8 |
 | Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -35.2 ps, `noc_clk` +28.8 ps, `cfg_clk` +323.0 ps; hold -1.4 ps (gate missed; `make signoff` passes it with `ROUTE_GATE=report`) (clean-7: `core_clk` -52.7 ps) | rep-8 |
 | Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | rep-8 |
-| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival: core 383.2 ps at SS (fails, pending), 265.1 ps at FF; noc 230.0 ps at SS, 154.5 ps at FF (clean-7: core 387.9 ps at SS) | rep-8, own script |
+| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival from the first cell behind the port: core 383.2 ps at SS (fails, pending), 265.1 ps at FF; noc 230.0 ps at SS, 154.5 ps at FF (clean-7: core 387.9 ps at SS); from the port, the tree stage of the current flow reads 405.4 ps at SS on placement parasitics (tree-base-3) | rep-8, own script; tree-base-3 |
 | Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 140.9 ps at SS and 105.4 ps at FF (both fail); cfg 7.9 / 6.0; noc 40.5 / 32.5. Mean arrivals spread core 99.8 ps at SS (clean-7: 126.3 ps with the derates) | rep-8, own script |
 | Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 30.0 ps at SS and 30.3 at FF (fail; clean-7: 49.3 / 43.5); cfg 1.8 / 1.4; noc 12.5 / 9.9; sign-off's port skew fails for `core_clk` at SS (52.8 ps against 47.1, pending) and passes at TT and FF (46.4 / 43.7 ps) and for the other clocks | rep-8, signoff-20 |
 | Scheduled arrivals | within 15 ps of plan | 145 of 210 figures within (fails, pending); the eight banks 30 to 51 ps from plan at SS, queues 2 and 3 36 to 38 ps, the replay tracker's status registers 35 to 36 ps (clean-7: 85 of 210); `doc/clock_offsets.rst` still shows clean-2 | rep-8, own script |
@@ -80,12 +80,13 @@ Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Four mutants of the current draw survive (signoff-17 and signoff-19: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
 - One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
-- The `core_clk` tree of clean-7 is later and less even than clean-5's, though the stages before it differ only by the RTL of the AXI4-Lite readies, which changed synthesis and placement: the tree builder's latency balancing put in 1,413 delay buffers against 645, the latest sink moved from 354.7 to 376.5 ps on the tree stage's own estimate, and after routing the insertion delay is 387.9 ps at SS (limit 350), the skew with the derates 126.3 ps (limit 80), the port-register spread 49.3 ps (limit 20), and 125 of 210 scheduled figures are more than 15 ps from plan. Why the balancing added so many buffers was not traced. The tree stage's own balancing only adds delay and stops after ten rounds, and a balance aimed at the mean made the tree stage worse (ports-1, `runs/closure_trials.rst`). Sign-off's own port skew passes, at 46.8 ps against 47.1.
-- Eight pins exceed the 320 ps slew limit at SS on clean-7 (signoff-17), worst `wire27743/A` at 356.7 ps: `place9019` drives queue 1's `wdata_in[34]` and, about 116 um away, the repair buffer `wire27743`. Global route repairs slew with a 30% margin, and this net still exceeds the limit once routed. The ECO stage's slew step swaps the driver to a faster flavour and cannot shorten a wire. Six clock pins also exceed sign-off's clock slew limit of 60 ps at TT (78.3 ps at `data_buffer.gen_bank[4].bank_row[2]`). The worst is on a leaf of bank 4's gated clock whose buffer drives 8 registers spread over 84 by 69 um, since the tree builder put four row registers near the west edge on one leaf with four data registers 60 to 80 um east of them.
+- The `core_clk` tree misses its insertion delay, skew, port-register spread and scheduled offsets. On the tree stage of the current flow (tree-base-3, placement parasitics, `runs/cts_fourth.rst`) the latest sink, counted from the port, arrives at 405.4 ps at SS. It is a free register that the early-leaf step delayed 102.4 ps past the latest sink of the built tree, because that step judges a group by the mean of its SS and FF errors and its R buffers scale less between the corners than the tree does. Judging each group by its later corner took the skew of the tree stage from 106.1 to 90.1 ps and the latest sink to 384.0 ps (tree-corner-1), which still misses. The clock gates' inputs arrive at 154 to 226 ps, and the tree's inner levels take 22 to 44 ps each at SS. The tree stage's balancing only adds delay at a leaf, so it cannot bring a late branch forward.
+- The own insertion-delay script counts from the clock edge at the port. The timer folds the delay of the constraints' driving cell into the arrivals at the first cells (78.5 ps at the tree roots at SS on tree-base-3, with the wire from the pin), so the figure includes that cell and is stricter than the specification's count, which leaves it out.
+- Signal slew misses on rep-8 (4 pins over 320 ps at SS, worst `place9680/A` at 406.4 ps). Global route now repairs slew and then setup once more after its hold mends, and on rep-10 its closing report still read 14 pins over the limit, 12 of them at 496 to 506 ps; those nets were not traced. The ECO stage's slew step swaps a driver to a faster flavour and cannot shorten a wire. Clock-path slew misses on rep-8 at a leaf of bank 4's gated tree (76.8 ps at TT against 60), whose inner buffer drove registers about 125 um apart. The tree stage now gives such far sinks a buffer of their own (18 on tree-base-3), which no routed layout has shown yet.
 - The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
-- Global route's closing report on clean-7 read `core_clk` at -52.7 ps, past the 5% gate, after its second setup repair had ended at +25.8 ps on its own estimate, on paths from `bank_arbiter.done_row` into `row_manager.freed_group`. The drop was not traced. Detailed routing and the ECO stage's 129 swaps to SL brought setup to +3.9 ps at SS.
-- The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. On clean-7 the eight banks are 40 to 59 ps from plan at SS and the queues 20 to 37 ps.
-- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `cfg_clk` root toward the `core_clk` mean of its own estimate (lead-1), and on clean-7 the `core_clk` mean rose after it, so the `cfg_clk` registers arrive 126 ps before it at SS (clean-5: 56 ps) and the `axi_rdata` outputs miss hold in scan shift by 11.4 ps at FF. The ECO stage's shift-mode step slowed 452 cells of shift hold paths and found none left to slow under its setup margin. On rep-8 the `cfg_clk` registers arrive 117 ps before the `core_clk` mean at SS, and the ECO stage's hold rounds at every corner left the outputs at -5.6 ps at FF. It times that mode one corner a session with the clock gates' enable condition taken out of the sequential libraries, as sign-off does; with both corners in one session it found other paths (shift-eco-1).
+- Global route's closing report on rep-10 read `core_clk` at -56.5 ps, past the 5% gate, after its last setup repair had ended at +25.0 ps on its own estimate. The worst path runs through three repair buffers of the last slew repair. The drop of 81.5 ps over the legalization and the incremental route was not traced.
+- The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. On rep-8 the eight banks are 30 to 51 ps from plan at SS and queues 2 and 3 36 to 38 ps.
+- In scan shift every port is timed against the mean of all three trees. On rep-8 the `cfg_clk` registers arrive 117 ps before the `core_clk` mean at SS, because the tree stage delayed the `cfg_clk` root toward the `core_clk` mean of its own estimate before later steps raised that mean, and the `axi_rdata` outputs miss hold in scan shift by 5.6 ps at FF. The ECO stage's hold rounds found no cell on those paths left to slow under their setup margin. The root delays are now the tree stage's last step, and on tree-base-3 the `cfg_clk` mean is 22.4 ps before the `core_clk` mean at SS. No routed layout has shown the effect yet.
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
 - The testbench's AXI4-Lite checker holds the readies to the specified outcome at every edge, but three cases of a `cfg_rst_n` are thin. Readies that rise during the reset, because an abandoned response met its ready input at the first low sample, are reached in one way only, 4 times per run. Whether an abandoned response still counts as waiting at the fourth low sample cannot be seen at the ports. The bench drives `bready` and `rready` together, so one kind released while the other still waits is run only in the older rounds of `reset_cfg`. The checker sees the readies only at edges, so a drop and rise between two edges would pass.
 - The bench holds the port rules corrected by the design review's Interface review mostly through directed cases, and some are thin. No directed case disables a channel after the capture and then delays its beat, so only random `CTRL` writes reach that exception of the latency bound, and only `wrd` and `io` are run as the channel enabled around its capture. No case makes a half with a slot of a held message's channel a credit overrun after the half 1 that should have completed it. Random traffic keeps six cycles clear of the `WAIT_FEC` timeout, so its exact edge is met by two cases only. The model gives back the credits of an overrun half when it settles the half, at `n + 3` at the latest, which is stricter than the specification's "in the following cycles".
