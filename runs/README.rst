@@ -635,3 +635,14 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not read
      - not read
      - cts_fourth.rst
+   * - tree-both-1
+     - b454d44 with the changes of tree-pct-1 and tree-corner-1 (8 threads)
+     - 4_cts
+     - +2.7
+     - 0
+     - +3.7 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst

@@ -41,53 +41,63 @@ Each trial is the tree stage of b454d44 (whose tree stage equals 1382353's but f
      - tree-pinbuf-1
      - tree-pct-1
      - tree-corner-1
+     - tree-both-1
    * - Change
      - none
      - a ``BUFx24_ASAP7_75t_SL`` beside the pin before the tree builder
      - early leaves aimed at the 90th percentile of the sinks instead of the latest, late groups hastened
      - each group judged by the later of its SS and FF errors instead of their mean
+     - tree-pct-1 and tree-corner-1
    * - Setup after the stage's repair, SS (ps)
      - -16.0
      - -63.0
      - +0.6
      - -7.9
+     - +2.7
    * - Hold after repair (ps)
      - +3.3
      - +3.0
      - +4.5
      - +0.3
+     - +3.7
    * - ``core_clk`` latest sink from the port, SS / FF (ps, limit 350)
      - 405.4 / 280.4
      - 511.2 / 350.6
      - 382.3 / 283.9
      - 384.0 / 280.6
+     - 382.3 / 283.9
    * - ``core_clk`` mean arrival, SS (ps)
      - 372.3
      - 453.7
      - 314.6
      - 356.4
+     - 313.8
    * - ``core_clk`` skew with the derates, SS / FF (ps, limit 80)
      - 106.1 / 88.5
      - 198.1 / 160.9
      - 109.8 / 99.1
      - 90.1 / 89.7
+     - 111.3 / 102.5
    * - Spread of mean arrivals, SS (ps)
      - 76.5
      - 147.7
      - 78.9
      - 61.9
+     - 80.4
    * - ``core_clk`` port-register spread, SS / FF (ps, limit 20)
      - 28.2 / 14.5
      - 46.7 / 37.9
      - 38.0 / 30.0
      - 28.2 / 18.3
+     - 39.7 / 31.2
    * - Scheduled figures more than 15 ps from plan (of 210)
      - 155
      - 174
      - 65
      - 182
+     - 52
 
-The pin buffer made every figure worse. The tree builder put its register root 74.5 ps behind the buffer, and the early-leaf step then chased a latest sink that moved with each round, so six delay buffers stood on the latest path. The percentile target stopped the early-leaf step after seven rounds, since no late group could be hastened, and took the mean down by 57.7 ps and the latest sink by 23.1 ps, with the skew unchanged. Judging each group by its later corner took the skew at SS to 90.1 ps and the spread of means to 61.9 ps, the best of any tree stage so far, and the latest sink is now a register 3 buffers behind its leaf at 384.0 ps. No trial meets the insertion limit on this count.
+The pin buffer made every figure worse. The tree builder put its register root 74.5 ps behind the buffer, and the early-leaf step then chased a latest sink that moved with each round, so six delay buffers stood on the latest path. The percentile target stopped the early-leaf step after seven rounds, since no late group could be hastened, and took the mean down by 57.7 ps and the latest sink by 23.1 ps, with the skew unchanged. Judging each group by its later corner took the skew at SS to 90.1 ps and the spread of means to 61.9 ps, the best of these trials, and the latest sink is now a register 3 buffers behind its leaf at 384.0 ps. Both changes together (tree-both-1) kept the lower mean and gave the fewest scheduled figures off plan of these trials (52 of 210), with setup met at the stage, but the skew and the port-register spread were worse than either change alone. No trial meets the insertion limit on this count.
 
 rep-10: global route
 --------------------
@@ -106,6 +116,5 @@ Detailed routing started with ``ROUTE_GATE=report``. It had not ended when this 
 Not run
 -------
 
-- A tree stage with both changes of tree-pct-1 and tree-corner-1 (started as tree-both-1, not finished when this record was written).
 - A global route of any trial other than tree-base-3.
 - A count of the insertion delay that leaves the driving cell out.
