@@ -646,3 +646,25 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - not read
      - not read
      - cts_fourth.rst
+   * - tree-corner-2
+     - b454d44 with the later-corner judgement for the early leaves and port registers only (8 threads)
+     - 4_cts
+     - +6.8
+     - 0
+     - +0.3 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst
+   * - tree-both-2
+     - tree-corner-2 with the 90th-percentile target (8 threads)
+     - 4_cts
+     - +2.7
+     - 0
+     - +3.7 (tree stage)
+     - not run
+     - not run
+     - not read
+     - not read
+     - cts_fourth.rst

@@ -99,6 +99,41 @@ Each trial is the tree stage of b454d44 (whose tree stage equals 1382353's but f
 
 The pin buffer made every figure worse. The tree builder put its register root 74.5 ps behind the buffer, and the early-leaf step then chased a latest sink that moved with each round, so six delay buffers stood on the latest path. The percentile target stopped the early-leaf step after seven rounds, since no late group could be hastened, and took the mean down by 57.7 ps and the latest sink by 23.1 ps, with the skew unchanged. Judging each group by its later corner took the skew at SS to 90.1 ps and the spread of means to 61.9 ps, the best of these trials, and the latest sink is now a register 3 buffers behind its leaf at 384.0 ps. Both changes together (tree-both-1) kept the lower mean and gave the fewest scheduled figures off plan of these trials (52 of 210), with setup met at the stage, but the skew and the port-register spread were worse than either change alone. No trial meets the insertion limit on this count.
 
+Two more trials limit the later-corner judgement to the early leaves and the port registers and keep the mean of both corners for the scheduled sinks, whose offsets scale with the corner: tree-corner-2 alone and tree-both-2 with the percentile target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage)
+     - tree-corner-2
+     - tree-both-2
+   * - Setup after the stage's repair, SS (ps)
+     - +6.8
+     - +2.7
+   * - Hold after repair (ps)
+     - +0.3
+     - +3.7
+   * - ``core_clk`` latest sink from the port, SS / FF (ps, limit 350)
+     - 383.9 / 280.4
+     - 382.3 / 283.9
+   * - ``core_clk`` mean arrival, SS (ps)
+     - 356.5
+     - 313.7
+   * - ``core_clk`` skew with the derates, SS / FF (ps, limit 80)
+     - 90.0 / 89.6
+     - 111.3 / 102.5
+   * - Spread of mean arrivals, SS (ps)
+     - 61.8
+     - 80.4
+   * - ``core_clk`` port-register spread, SS / FF (ps, limit 20)
+     - 28.2 / 18.3
+     - 39.7 / 31.2
+   * - Scheduled figures more than 15 ps from plan (of 210)
+     - 134
+     - 56
+
+tree-corner-2 keeps tree-corner-1's skew and latest sink and meets setup at the stage. tree-both-2 differs from tree-both-1 only in the scheduled figures. Neither meets the insertion delay, the skew or the port-register spread at SS.
+
 rep-10: global route
 --------------------
 
