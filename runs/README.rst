@@ -626,12 +626,12 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - cts_fourth.rst
    * - rep-10
      - d86fcb4 from global route, on tree-base-3 (8 threads)
-     - 5_groute; detailed route not finished
-     - -56.5
+     - 5_route
+     - -56.5 (global route)
      - -433.3
      - +5.4 (global route)
      - 0, after 28 extra rounds
-     - not run
+     - 0 (router)
      - not read
      - not read
      - cts_fourth.rst

@@ -146,7 +146,7 @@ rep-10 is the flow of d86fcb4 from global route on (its code equals that of b454
 
 so setup missed the gate by 9.5 ps (clean-9, without the last setup repair: -85.0 ps; rep-8: -35.2 ps). The last slew repair found 21 violations and put 28 buffers in 21 nets. The setup repair after it ended at +25.0 ps on its own estimate, but after legalization and the incremental route the stage's report read -56.5 ps, and 14 pins over the 320 ps slew limit: 12 at 496 to 506 ps (``_50998_/A1`` and others), ``place9260/A`` at 462.6 ps and ``place7489/A`` at 376.7 ps. The worst path runs from bank 1's read data through three repair buffers of that last repair (``wire27936`` to ``wire27938``, ``BUFx2`` and ``BUFx3`` cells of L and R threshold voltage, 145.3 ps on one of them) into ``gen_channel[0].egress_channel.data[90]``, captured at 289.0 ps. Which nets the 500 ps slews are on, and why the incremental route lengthened them, was not traced.
 
-Detailed routing started with ``ROUTE_GATE=report``. It had not ended when this record was written, so rep-10 has no routed database here, and neither the ECO stage, sign-off nor the project's measurements ran on it.
+Detailed routing ran with ``ROUTE_GATE=report`` and ended with no violation after nine passes (22,155, 4,302, 3,392, 183, 20, 2, 1, 1 and 0) and 65 minutes, with 871,182 um of wire on M2 to M7 and 743,019 vias (rep-8: 858,551 um, 733,348 vias). The ECO stage, finishing, sign-off and the project's measurements had not ended when this record was written.
 
 Not run
 -------
