@@ -146,7 +146,19 @@ rep-10 is the flow of d86fcb4 from global route on (its code equals that of b454
 
 so setup missed the gate by 9.5 ps (clean-9, without the last setup repair: -85.0 ps; rep-8: -35.2 ps). The last slew repair found 21 violations and put 28 buffers in 21 nets. The setup repair after it ended at +25.0 ps on its own estimate, but after legalization and the incremental route the stage's report read -56.5 ps, and 14 pins over the 320 ps slew limit: 12 at 496 to 506 ps (``_50998_/A1`` and others), ``place9260/A`` at 462.6 ps and ``place7489/A`` at 376.7 ps. The worst path runs from bank 1's read data through three repair buffers of that last repair (``wire27936`` to ``wire27938``, ``BUFx2`` and ``BUFx3`` cells of L and R threshold voltage, 145.3 ps on one of them) into ``gen_channel[0].egress_channel.data[90]``, captured at 289.0 ps. Which nets the 500 ps slews are on, and why the incremental route lengthened them, was not traced.
 
-Detailed routing ran with ``ROUTE_GATE=report`` and ended with no violation after nine passes (22,155, 4,302, 3,392, 183, 20, 2, 1, 1 and 0) and 65 minutes, with 871,182 um of wire on M2 to M7 and 743,019 vias (rep-8: 858,551 um, 733,348 vias). The ECO stage, finishing, sign-off and the project's measurements had not ended when this record was written.
+Detailed routing ran with ``ROUTE_GATE=report`` and ended with no violation after nine passes (22,155, 4,302, 3,392, 183, 20, 2, 1, 1 and 0) and 65 minutes, with 871,182 um of wire on M2 to M7 and 743,019 vias (rep-8: 858,551 um, 733,348 vias). The ECO stage::
+
+    eco: routed worst setup slack -57.8 ps (TNS -440.0), hold slack 4.4 ps (TNS 0.0)
+    eco: setup round 1, 193 cells to SL, setup 0.2 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+    eco: setup round 2, 15 cells to SL, setup -15.1 ps (TNS -18.8), hold 4.4 ps (TNS 0.0)
+    eco: setup round 3, 25 cells to SL, setup 6.0 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+    eco: slew round 1, 2 cells one flavour faster, 13 pins over the limit at the slow corner, setup 6.0 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+    eco: round 1, func at fast, setup 147.9 ps, hold 4.4 ps
+    eco: round 1, shift at fast, setup 7335.7 ps, hold 4.4 ps
+    eco: 5_eco_candidate.odb timed in a session of its own: setup 7.1 ps (TNS 0.0), hold -3.4 ps (TNS -3.4)
+    eco: the swaps do not improve timing; 5_eco.odb is the routed database unchanged
+
+The 233 swaps to SL closed setup, and the stage's hold rounds read every corner of both modes at 4.4 ps or more, scan shift included. The candidate, timed in a session of its own, read hold at -3.4 ps, 7.8 ps below the stage's own reading, and the stage's rule keeps a candidate only where hold stays met or within 0.05 ps. It therefore kept the routed database, with setup at -57.8 ps at SS. Which endpoint reads -3.4 ps, and why the two sessions differ, was not traced. 13 pins stay over the slew limit at SS. Finishing, sign-off and the project's measurements had not ended when this record was written.
 
 Not run
 -------
