@@ -84,6 +84,7 @@ Known weaknesses:
 - The own insertion-delay script counts from the clock edge at the port. The timer folds the delay of the constraints' driving cell into the arrivals at the first cells (78.5 ps at the tree roots at SS on tree-base-3, with the wire from the pin), so the figure includes that cell and is stricter than the specification's count, which leaves it out.
 - Signal slew misses on rep-8 (4 pins over 320 ps at SS, worst `place9680/A` at 406.4 ps). Global route now repairs slew and then setup once more after its hold mends, and on rep-10 its closing report still read 14 pins over the limit, 12 of them at 496 to 506 ps; those nets were not traced. The ECO stage's slew step swaps a driver to a faster flavour and cannot shorten a wire. Clock-path slew misses on rep-8 at a leaf of bank 4's gated tree (76.8 ps at TT against 60), whose inner buffer drove registers about 125 um apart. The tree stage now gives such far sinks a buffer of their own (18 on tree-base-3), which no routed layout has shown yet.
 - The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
+- The ECO stage keeps its swaps only where a session of its own reads hold met or within 0.05 ps of the routed database. On rep-10 that session read -3.4 ps where the stage's own hold rounds had read 4.4 ps or more at every corner, so 233 swaps that closed 57.8 ps of setup were thrown away. The endpoint and the cause of the 7.8 ps difference were not traced.
 - Global route's closing report on rep-10 read `core_clk` at -56.5 ps, past the 5% gate, after its last setup repair had ended at +25.0 ps on its own estimate. The worst path runs through three repair buffers of the last slew repair. The drop of 81.5 ps over the legalization and the incremental route was not traced.
 - The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. On rep-8 the eight banks are 30 to 51 ps from plan at SS and queues 2 and 3 36 to 38 ps.
 - In scan shift every port is timed against the mean of all three trees. On rep-8 the `cfg_clk` registers arrive 117 ps before the `core_clk` mean at SS, because the tree stage delayed the `cfg_clk` root toward the `core_clk` mean of its own estimate before later steps raised that mean, and the `axi_rdata` outputs miss hold in scan shift by 5.6 ps at FF. The ECO stage's hold rounds found no cell on those paths left to slow under their setup margin. The root delays are now the tree stage's last step, and on tree-base-3 the `cfg_clk` mean is 22.4 ps before the `core_clk` mean at SS. No routed layout has shown the effect yet.
