@@ -165,3 +165,17 @@ Not run
 
 - A global route of any trial other than tree-base-3.
 - A count of the insertion delay that leaves the driving cell out.
+
+rep-10: sign-off
+----------------
+
+The sign-off command (``--record``, 10 cores, in the clone, not from a clean checkout) on rep-10 ends::
+
+    SIGNOFF FAIL rxl_top (not signed off): 24 passed; failed: slack, clocks; open: electrical
+    fail setup/func/SS: -0.057796 ns (at least 0), read_crossbar.select[21]$_DFF_P_/QN to gen_channel[2].egress_channel.data[0]$_DFF_P_/D; 21 of 20074 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.053127 ns (at most 0.047059), gen_channel[2].egress_channel.entry_valid[0]$_SDFF_PN0_/CLK; 1 of 1734 port registers over
+    fail slew/func/SS: 14 pins over; worst _50998_/A1 0.4683 ns (at most 0.32)
+    fail pending/output_hold/shift/FF: nothing fails under the pending row
+    fail pending/slew/*: nothing fails under the pending row rxl_top:clocks:slew/*
+
+So the output hold in scan shift and the clock-path slew, rep-8's misses, pass on rep-10, and the pending list keeps two rows that no longer fail. Setup misses by 57.8 ps because the ECO stage kept the routed database, the port skew misses on one register, and 14 pins miss signal slew. The project's measurements, scan shift and reset-x results of rep-10 were not read before this landed.
