@@ -129,9 +129,12 @@ namespace eval clock_adjust {
     return 1
   }
 
-  # Bring each group of pins to within the window of its targets, {pin {corner ps}}. The
-  # error of a group is its mean over both corners, since buffers and wires scale apart.
-  proc steer {label prefix targets rounds} {
+  # Bring each group of pins to within the window of its targets, {pin {corner ps}}. A group's
+  # error at each corner is the mean of its pins' errors there. With judge "mean" the group's
+  # error is the mean over both corners. With judge "later" it is the later of the two, because
+  # the ladder's R buffers scale less from SS to FF than the tree, and a group steered to its
+  # FF target by the mean would overshoot at SS and become the clock's latest sink.
+  proc steer {label prefix targets rounds {judge mean}} {
     variable window
     for {set round 1} {$round <= $rounds} {incr round} {
       # Legalize before each measurement, because a buffer inserted in the noc fences moves
@@ -142,17 +145,24 @@ namespace eval clock_adjust {
       set errors {}
       set worst 0.0
       dict for {net pins} [by_net [dict keys $targets]] {
-        set values {}
+        set values {slow {} fast {}}
         foreach pin $pins {
           foreach corner {slow fast} {
             lassign [clock_sinks::arrival $pin $corner] clock time
             if {$time eq ""} { error "[get_full_name $pin] has no propagated clock" }
             set error [expr {$time - [dict get $targets $pin $corner]}]
             set worst [expr {max($worst, abs($error))}]
-            lappend values $error
+            dict lappend values $corner $error
           }
         }
-        dict set errors $net [list [clock_sinks::mean $values] $pins]
+        set slow [clock_sinks::mean [dict get $values slow]]
+        set fast [clock_sinks::mean [dict get $values fast]]
+        switch -- $judge {
+          mean { set error [expr {($slow + $fast) / 2.0}] }
+          later { set error [expr {max($slow, $fast)}] }
+          default { error "steer: unknown judge $judge" }
+        }
+        dict set errors $net [list $error $pins]
       }
 
       # Delay early groups: swaps first, then new buffers, with an estimate after each kind,
@@ -649,7 +659,7 @@ dict for {clock all_times} [dict get $by_corner slow] {
       }
     }
   }
-  if {[dict size $targets]} { clock_adjust::steer "$clock early leaves" clock_skew $targets 12 }
+  if {[dict size $targets]} { clock_adjust::steer "$clock early leaves" clock_skew $targets 12 later }
 }
 
 # Balance the port registers of each clock on the mean of its unscheduled sinks
@@ -672,7 +682,7 @@ dict for {clock times} [clock_sinks::arrivals $port_pins slow] {
   foreach pin [dict keys $times] {
     foreach corner {slow fast} { dict set targets $pin $corner [dict get $means $corner $clock] }
   }
-  clock_adjust::steer "$clock port registers" clock_balance $targets 12
+  clock_adjust::steer "$clock port registers" clock_balance $targets 12 later
 }
 
 # Apply the planned offsets against the mean of each clock's unscheduled sinks

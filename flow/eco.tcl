@@ -17,22 +17,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit 0
 }
 
-# Timing of a written database, in a session of its own (called by the ECO below)
-if {[info exists ::env(ECO_VERIFY)]} {
-  set design_input $::env(ECO_VERIFY)
-  source flow/common.tcl
-  set ::clock_tree_built 1
-  source constraints/rxl_top.func.sdc
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports {scan_en test_mode}]
-  read_spef -corner slow $flow_dir/5_eco_start.spef
-  read_spef -corner fast $flow_dir/5_eco_start.spef
-  puts [format "eco-verify: %.3f %.3f %.3f %.3f" [worst_slack -max] [total_negative_slack -max] \
-    [worst_slack -min] [total_negative_slack -min]]
-  exit 0
-}
-
 # Timing of a written database in one mode at one corner, in a session of its own (called by
 # the ECO below)
 # The session loads that corner alone, as sign-off does. The port budgets count from the
@@ -400,41 +384,56 @@ for {set round 1} {$round <= 3} {incr round} {
 set left [slew_pins 320]
 puts "eco: $swapped_slew cells one flavour faster for slew, [dict size $left] pins over the limit at the slow corner, [timing_text $timing]"
 
-# Hold rounds at each corner of both modes
-# The session above loads both corners, so its port budgets count from other registers than
-# sign-off's, and it cannot time scan shift, whose budgets count from the mean of all three
-# trees. Each round writes the database and times the six modes and corners in sessions of
-# their own, side by side.
+# Timing of a written database at each corner of both modes, in sessions of their own
+# Sign-off loads one corner at a time. A session with both corners loaded counts the port
+# budgets from other registers than sign-off's, and it cannot time scan shift, whose budgets
+# count from the mean of all three trees, so the six modes and corners run side by side, each
+# in a session of its own. Returns the worst setup and hold over the six, whether any hold lies
+# under its margin, and the cells on the hold paths under their margin.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 2.0}]
 set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 3.0}]
-set swapped_corner 0
-for {set round 1} {$round <= 5} {incr round} {
-  write_db $flow_dir/5_eco_check.odb
+proc corner_sessions {odb label} {
+  global flow_dir hold_target shift_margin
   set sessions {}
   foreach mode {func shift} margin [list $hold_target $shift_margin] {
     foreach corner {slow typical fast} {
-      set command [list env ECO_SESSION=5_eco_check.odb ECO_SESSION_MODE=$mode ECO_SESSION_CORNER=$corner \
+      set command [list env ECO_SESSION=$odb ECO_SESSION_MODE=$mode ECO_SESSION_CORNER=$corner \
         ECO_SESSION_MARGIN=$margin FLOW_DIR=$flow_dir openroad -exit -no_init -threads 1 flow/eco.tcl]
       lappend sessions $mode $corner $margin [open "|$command 2>@1" r]
     }
   }
-
   # Read every session, and stop at one that cannot be read
   set short 0
   set names {}
+  set setup 1e9
+  set hold 1e9
   foreach {mode corner margin channel} $sessions {
     set report [read $channel]
-    if {[catch {close $channel} message]} { error "eco: the $mode timing at $corner failed: $message\n$report" }
+    if {[catch {close $channel} message]} { error "eco: the $mode timing of $odb at $corner failed: $message\n$report" }
     if {![regexp {eco-session: (\S+) (\S+)} $report -> corner_setup corner_hold]} {
-      error "eco: the $mode timing at $corner could not be read:\n$report"
+      error "eco: the $mode timing of $odb at $corner could not be read:\n$report"
     }
-    puts [format "eco: round %d, %s at %s, setup %.1f ps, hold %.1f ps" $round $mode $corner $corner_setup $corner_hold]
+    puts [format "eco: %s, %s at %s, setup %.1f ps, hold %.1f ps" $label $mode $corner $corner_setup $corner_hold]
+    set setup [expr {min($setup, $corner_setup)}]
+    set hold [expr {min($hold, $corner_hold)}]
     if {$corner_hold < $margin} { set short 1 }
     set ends [lmap {whole end} [regexp -all -inline -line {^eco-session-end: (.*)$} $report] { set end }]
-    foreach end [lrange $ends 0 4] { puts "eco: $mode hold at $corner, $end ps" }
+    foreach end [lrange $ends 0 4] { puts "eco: $label, $mode hold at $corner, $end ps" }
     lappend names {*}[lmap {whole name} [regexp -all -inline -line {^eco-session-cell: (.*)$} $report] { set name }]
   }
-  set names [lsort -unique $names]
+  return [list $setup $hold $short [lsort -unique $names]]
+}
+
+# The routed database as sign-off reads it, for the acceptance below
+lassign [corner_sessions 5_route.odb "routed database"] routed_setup routed_hold
+puts [format "eco: routed database at every corner of both modes, worst setup %.1f ps, worst hold %.1f ps" \
+  $routed_setup $routed_hold]
+
+# Hold rounds at each corner of both modes
+set swapped_corner 0
+for {set round 1} {$round <= 5} {incr round} {
+  write_db $flow_dir/5_eco_check.odb
+  lassign [corner_sessions 5_eco_check.odb "round $round"] - - short names
   puts "eco: round $round, [llength $names] cells on hold paths under their margin"
   if {!$short || $round == 5} break
 
@@ -471,18 +470,16 @@ puts "eco: [dict size $wires_after] nets keep their routed wires unchanged"
 lassign [count_sl $block] cells sl
 puts [format "eco: %d of %d standard cells are SL (%.1f%%)" $sl $cells [expr {100.0 * $sl / $cells}]]
 
-# Time the written database in a session of its own and keep it only where it is no worse
+# Time the written database as sign-off does, and keep it only where it is no worse
 write_db $flow_dir/5_eco_candidate.odb
-set verify [exec env ECO_VERIFY=5_eco_candidate.odb FLOW_DIR=$flow_dir openroad -exit -no_init -threads [sta::thread_count] flow/eco.tcl 2>@1]
-if {![regexp {eco-verify: (\S+) (\S+) (\S+) (\S+)} $verify -> new_setup new_setup_tns new_hold new_hold_tns]} {
-  error "eco: the timing of 5_eco_candidate.odb could not be read:\n$verify"
-}
-puts "eco: 5_eco_candidate.odb timed in a session of its own: [timing_text [list $new_setup $new_setup_tns $new_hold $new_hold_tns]]"
+lassign [corner_sessions 5_eco_candidate.odb "candidate"] new_setup new_hold
+puts [format "eco: 5_eco_candidate.odb at every corner of both modes, worst setup %.1f ps, worst hold %.1f ps" \
+  $new_setup $new_hold]
 # Hold counts as kept while it stays met or within 0.05 ps
 # A swap off the hold paths still moves hold by a fraction of a ps, and a strict comparison
 # would throw away the setup that the swaps gained.
-set hold_kept [expr {$new_hold >= 0.0 || $new_hold >= $hold - 0.05}]
-if {$new_setup >= $setup && $hold_kept} {
+set hold_kept [expr {$new_hold >= 0.0 || $new_hold >= $routed_hold - 0.05}]
+if {$new_setup >= $routed_setup && $hold_kept} {
   file rename -force $flow_dir/5_eco_candidate.odb $flow_dir/5_eco.odb
   puts "eco: 5_eco.odb holds the swaps"
 } else {

@@ -101,16 +101,27 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $congestion
   }
 
-  # Repair slew and setup once more after the hold repair and mends
-  # A hold mend lengthens the net it cuts, and the slew buffers sit on setup paths.
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 30
-  repair_timing -setup -setup_margin 25 -skip_last_gasp
-  global_route -start_incremental
-  join_fences
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
-  estimate_parasitics -global_routing
+  # Repair slew and setup once more after the hold repair and mends, until the routed result
+  # holds
+  # A hold mend lengthens the net it cuts, and the slew buffers sit on setup paths. The repairs
+  # judge new cells on estimated wires before legalization, and legalization and the new
+  # routes can undo part of what they gained, so the repair is repeated on the legalized and
+  # routed result, up to three rounds, while a pin is over the slew limit or setup misses.
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 30
+    repair_timing -setup -setup_margin 25 -skip_last_gasp
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    set slew_pins [sta::max_slew_violation_count]
+    set setup [worst_slack -max]
+    puts [format "route: repair round %d, %d pins over the slew limit, worst setup slack %.1f ps" \
+      $round $slew_pins $setup]
+    if {!$slew_pins && $setup >= 0} break
+  }
   report_check_types -max_slew -violators
 
   # Repair antennas on the global routes
