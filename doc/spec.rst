@@ -259,7 +259,7 @@ Signals route on M2 to M7. The power grid has M1 rails, M2 stapling, M5 and M6 s
 Clock tree and scheduled arrivals
 ---------------------------------
 
-Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``, on the late arrival with the derates. It is counted from the clock port, so the wire from the port to the first cell inside the block counts, and the driving cell of the constraints, which stands outside the block, is left out. The project's script reads the arrivals from the clock edge at the port, where the timer puts the delay of that driving cell into the arrivals behind the port, so its figure includes that delay and is stricter than the limit. Skew among unscheduled sinks is at most 80 ps, taken as the late arrival at one sink less the early arrival at another, with the pessimism of their common clock path removed. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from the global-route slacks of the last routed build, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The banks are planned 60 to 100 ps early, because their reads into the channel slot registers missed while their write inputs kept over 180 ps. An early bank clock also eases hold at the bank inputs, since the registers that write a bank are clocked after it. The SRAM clock pins are taken off the tree builder's macro tree and hung on the leaf of the register tree nearest their planned arrival. A macro planned 30 ps or more early gets a branch of its own instead: a buffer beside the driver of the inner tree net whose arrival fits the plan, so that only that buffer loads the net. The port registers of each clock are balanced on the mean arrival of its unscheduled sinks, which is the reference of sign-off's port skew, once the early leaves have been delayed towards the latest. The ``noc_clk`` and ``cfg_clk`` trees are delayed at their roots, one buffer at a time, towards 10 ps before the mean ``core_clk`` arrival until they are within 15 ps of it, ``noc_clk`` to at most 300 ps, because in scan shift one tester clock drives all three trees and every port is timed against their common mean. This is the last step of the tree stage, so that the mean it aims at includes every balancing buffer. The ``core_clk`` pin sits at mid-height of the west edge, level with the tree's root near the core's center, and the tree stage places it there, since placement runs with ideal clocks.
+Insertion delay is at most 350 ps on ``core_clk`` and ``noc_clk``, on the late arrival with the derates. It is counted from the clock port, so the wire from the port to the first cell inside the block counts, and the driving cell of the constraints, which stands outside the block, is left out. The project's script reads the arrivals from the clock edge at the port with no driving cell on the clock ports: it gives each clock port the transition that the driving cell gives it at SS instead, so that the first cells see that edge, and the driving cell's own delay is not counted. Skew among unscheduled sinks is at most 80 ps, taken as the late arrival at one sink less the early arrival at another, with the pessimism of their common clock path removed. The port registers of each clock stay within 20 ps of their mean (DR-9). The first stages of the reset synchronizers are not counted as port registers, because their inputs are asynchronous and bounded by a maximum delay. The scheduled sinks are the 16 macro clock pins and the registers of the two one-cycle loops. Their planned offsets come from the global-route slacks of the last routed build, in the direction that the worst path at each pin calls for, and are listed with their reasons and achieved values in the clock offset table (Clock offsets). The banks are planned 60 to 100 ps early, because their reads into the channel slot registers missed while their write inputs kept over 180 ps. An early bank clock also eases hold at the bank inputs, since the registers that write a bank are clocked after it. The SRAM clock pins are taken off the tree builder's macro tree and hung on the leaf of the register tree nearest their planned arrival. A macro planned 30 ps or more early gets a branch of its own instead: a buffer beside the driver of the inner tree net whose arrival fits the plan, so that only that buffer loads the net. The port registers of each clock are balanced on the mean arrival of its unscheduled sinks, which is the reference of sign-off's port skew, once the early leaves have been delayed towards the latest. The ``noc_clk`` and ``cfg_clk`` trees are delayed at their roots, one buffer at a time, towards 10 ps before the mean ``core_clk`` arrival until they are within 15 ps of it, ``noc_clk`` to at most 300 ps, because in scan shift one tester clock drives all three trees and every port is timed against their common mean. This is the last step of the tree stage, so that the mean it aims at includes every balancing buffer. The ``core_clk`` pin sits at mid-height of the west edge, level with the tree's root near the core's center, and the tree stage places it there, since placement runs with ideal clocks.
 
 Hold buffers stay under 10% of standard-cell area and SLVT cells under 28% of cells. The HB delay cells are allowed for hold repair, since one of them does the work of two or three buffers on the 1,672 macro inputs.
 
