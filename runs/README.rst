@@ -670,12 +670,12 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - cts_fourth.rst
    * - clean-10
      - 7fd3c34, ``make signoff`` from a clean checkout (8 threads)
-     - 5_groute (detailed route running)
+     - 5_route (ECO stage running)
      - -8.6 (global route)
      - -16.7
      - +10.6 (global route)
      - 0, after 19 extra rounds
-     - not read
+     - 0 (router)
      - 20749 (tree stage)
      - not read
      - clean_tenth.rst

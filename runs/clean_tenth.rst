@@ -63,3 +63,8 @@ and the gate::
     route: worst hold slack 10.571682460601178 ps against 0 ps: ok
 
 So the gate passes (rep-10: -56.5 ps with 14 pins over the slew limit after one last repair; rep-8: -35.2 ps and hold -1.4 ps). Check_antennas found no violation. The stage ended at 10:07.
+
+Detailed route
+--------------
+
+Detailed routing (10:07 to 12:08) ended with no violation after eight passes (22,502, 4,076, 3,252, 109, 7, 3, 3 and 0), with 856,830 um of wire on M2 to M7 and 730,578 vias (rep-10: nine passes in 65 minutes, 871,182 um). Check_antennas found no violation.

@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run rep-8](runs/layout_final.png)
 
-The block is **not signed off**. The last finished layout is rep-8, the flow of 086a237 from the tree stage to GDS on a placement built at abed427 with the same inputs (record `runs/clean_rebuild.rst`). Its sign-off run signoff-20 (recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure. The flow at the head of the repository changes the tree stage (the `core_clk` pin at mid-height of the west edge, far sinks split off, port registers balanced on the clock's mean, the root delays last) and global route (slew and setup repaired once more after the hold mends), and no layout of it has been finished. Its placement and tree stage gave equal figures on two machines (tree-base-3), and its routing (rep-10) missed the global-route setup gate by 9.5 ps and then routed in detail with no violation. Its ECO stage closed setup with 233 swaps, but the candidate read hold at -3.4 ps in a session of its own, so the stage kept the routed database at -57.8 ps of setup. rep-10 was run stage by stage in a clone, not by one `make signoff` from a clean checkout, and its sign-off run ended `SIGNOFF FAIL` with 24 checks passed: setup -57.8 ps at SS, sign-off's `core_clk` port skew 53.1 ps at SS, and 14 pins over the slew limit (worst 468.3 ps), while rep-8's misses of scan-shift output hold and clock-path slew passed (`runs/cts_fourth.rst`). Its own measurements, scan shift simulation and four-state reset check were not read, and its database went with the machine it was built on. clean-10, one `make signoff` from a clean checkout of 7fd3c34, had passed global route's gate (`core_clk` -8.6 ps, hold +10.6 ps, no pin over the slew limit) and was routing in detail when this was written (`runs/clean_tenth.rst`). The insertion delay is now counted from the clock port, and rep-8's figure in the table below was counted from the first cell behind it. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The last finished layout is rep-8, the flow of 086a237 from the tree stage to GDS on a placement built at abed427 with the same inputs (record `runs/clean_rebuild.rst`). Its sign-off run signoff-20 (recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure. The flow at the head of the repository changes the tree stage (the `core_clk` pin at mid-height of the west edge, far sinks split off, port registers balanced on the clock's mean, the root delays last) and global route (slew and setup repaired once more after the hold mends), and no layout of it has been finished. Its placement and tree stage gave equal figures on two machines (tree-base-3), and its routing (rep-10) missed the global-route setup gate by 9.5 ps and then routed in detail with no violation. Its ECO stage closed setup with 233 swaps, but the candidate read hold at -3.4 ps in a session of its own, so the stage kept the routed database at -57.8 ps of setup. rep-10 was run stage by stage in a clone, not by one `make signoff` from a clean checkout, and its sign-off run ended `SIGNOFF FAIL` with 24 checks passed: setup -57.8 ps at SS, sign-off's `core_clk` port skew 53.1 ps at SS, and 14 pins over the slew limit (worst 468.3 ps), while rep-8's misses of scan-shift output hold and clock-path slew passed (`runs/cts_fourth.rst`). Its own measurements, scan shift simulation and four-state reset check were not read, and its database went with the machine it was built on. clean-10, one `make signoff` from a clean checkout of 7fd3c34, had passed global route's gate (`core_clk` -8.6 ps, hold +10.6 ps, no pin over the slew limit) and routed in detail with no violation, and its ECO stage was running when this was written (`runs/clean_tenth.rst`). The insertion delay is now counted from the clock port, and rep-8's figure in the table below was counted from the first cell behind it. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
