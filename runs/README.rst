@@ -670,12 +670,12 @@ One row for each run that reached a stage worth keeping. WNS and TNS are setup a
      - cts_fourth.rst
    * - clean-10
      - 7fd3c34, ``make signoff`` from a clean checkout (8 threads)
-     - 5_route (ECO stage running)
-     - -8.6 (global route)
-     - -16.7
-     - +10.6 (global route)
+     - 6_final, sign-off
+     - -13.9 (sign-off, SS)
+     - -21.8
+     - +5.9 (ECO stage, FF)
      - 0, after 19 extra rounds
      - 0 (router)
-     - 20749 (tree stage)
-     - not read
+     - 8864.2 (standard cells)
+     - 57167
      - clean_tenth.rst

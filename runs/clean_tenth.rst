@@ -68,3 +68,111 @@ Detailed route
 --------------
 
 Detailed routing (10:07 to 12:08) ended with no violation after eight passes (22,502, 4,076, 3,252, 109, 7, 3, 3 and 0), with 856,830 um of wire on M2 to M7 and 730,578 vias (rep-10: nine passes in 65 minutes, 871,182 um). Check_antennas found no violation.
+
+ECO stage
+---------
+
+The stage (12:08 to 12:27) read the routed database with its own extraction::
+
+    eco: routed worst setup slack -16.8 ps (TNS -64.4), hold slack 5.9 ps (TNS 0.0)
+    eco: setup round 1, 66 cells to SL, setup -13.9 ps (TNS -21.8), hold 5.9 ps (TNS 0.0)
+    eco: setup round 2, 0 cells to SL, setup -13.9 ps (TNS -21.8), hold 5.9 ps (TNS 0.0)
+    eco: 0 cells one flavour faster for slew, 0 pins over the limit at the slow corner, setup -13.9 ps (TNS -21.8), hold 5.9 ps (TNS 0.0)
+    eco: routed database at every corner of both modes, worst setup -16.8 ps, worst hold 5.9 ps
+    eco: round 1, 0 cells on hold paths under their margin
+    eco: 5_eco_candidate.odb at every corner of both modes, worst setup -13.9 ps, worst hold 5.9 ps
+    eco: 5_eco.odb holds the swaps
+
+The one-corner sessions read the same worst setup and hold as the stage's two-corner session on this database (func: setup -13.9 / +89.2 / +140.3 ps and hold +16.7 / +13.2 / +5.9 ps at SS / TT / FF; shift: hold the same, setup over 7 ns), so the acceptance rule kept the 66 swaps. 11.0% of the standard cells are SL.
+
+The second setup round found no cell to swap. The worst path at SS, read on ``5_eco.odb`` with the stage's extraction (-13.85 ps), runs from queue 2's read data (``rdata_out[11]``, launched at 287.7 ps) through 15 cells, every one of them SL already, to queue 3's ``ren_in`` (captured at 259.7 ps after the period); the next one ends at queue 3's ``read_pointer[4]`` (-7.93 ps). Both queues are planned at an offset of 0 ps. Queue 2 hangs on a leaf of the register tree (``clknet_leaf_66_core_clk_regs``) and arrives late, queue 3 on an offset branch and early; at the tree stage they were 28.1 and 24.8 ps from plan at SS. So this setup miss is the scheduled-offset miss of queues 2 and 3: on plan, the path would have about 28 ps more.
+
+Finish and own measurements
+---------------------------
+
+The finish stage wrote the GDS and the hand-off views by 12:45. The project's own measurements ran on the final database beside the sign-off run, from a second clone at 251cb0e (the same scripts as 7fd3c34 but for the insertion delay, which 251cb0e counts without the constraints' driving cell), at 2 threads each, with the final SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final database, extracted)
+     - SS
+     - FF
+     - Limit
+     - Verdict
+   * - ``core_clk`` insertion delay from the port, without the driving cell (transition 101.9 ps at the port)
+     - 323.6 ps
+     - 232.2 ps
+     - 350 ps
+     - pass
+   * - ``noc_clk`` insertion delay, the same count
+     - 278.1 ps
+     - 190.8 ps
+     - 350 ps
+     - pass
+   * - ``core_clk`` skew with the derates, common path removed
+     - 118.8 ps
+     - 83.6 ps
+     - 80 ps
+     - fail
+   * - ``cfg_clk`` / ``noc_clk`` skew
+     - 7.4 / 43.2 ps
+     - 5.6 / 37.3 ps
+     - 80 ps
+     - pass
+   * - ``core_clk`` port-register spread from the mean
+     - 38.3 ps
+     - 24.3 ps
+     - 20 ps
+     - fail
+   * - ``cfg_clk`` / ``noc_clk`` port-register spread
+     - 1.6 / 14.2 ps
+     - 1.3 / 14.3 ps
+     - 20 ps
+     - pass
+   * - Scheduled figures more than 15 ps from plan
+     - 110 of 210
+     -
+     - none
+     - fail
+   * - Utilization at placement
+     - 55.0%
+     -
+     - 70%
+     - pass
+   * - Hold buffers
+     - 8.7% of standard-cell area (7,539 cells, 769.4 um2)
+     -
+     - 10%
+     - pass
+   * - SLVT share
+     - 10.9% (6,248 of 57,167 cells)
+     -
+     - 28%
+     - pass
+   * - Clock-path slew (no limit in the SDC; reported)
+     - 178.8 ps
+     - 174.4 ps
+     - none
+     - reported
+
+The ``core_clk`` skew pair after routing is ``unpacker.write_row[5]`` (late) against ``ingress.capture_data[55]`` (early) with no common path credited, at 118.8 ps; the spread of the mean arrivals is 75.4 ps at SS. The port registers' mean is 278.8 ps at SS and the farthest is ``bank_arbiter.gen_channel[2].outstanding[0]``. The scheduled figures off plan are the eight banks (33 to 49 ps at SS), queues 2 and 3 (20 to 31 ps), the replay tracker's status registers (28 to 30 ps) and the bank arbiter's issue and entry registers (21 to 35 ps). The scan shift simulation on ``6_final.v`` shifted 200 bits through each of the 16 chains. The layout picture ``runs/layout_final.png`` is ``make picture-final`` on the final database.
+
+Sign-off
+--------
+
+The sign-off command (``--record``, 10 cores) started at 12:45 in the clean clone. By 13:37 every check but ``clocks`` had ended::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    FAIL  electrical   13 of 14 items passed, 978 s
+    FAIL  slack        38 of 39 items passed, 980 s
+            fail pending/slew/*: nothing fails under the pending row rxl_top:electrical:slew/*: remove the row
+            fail setup/func/SS: -0.013855 ns (at least 0), gen_queue[2].slot_queue.storage.memory/rdata_out[11] to gen_queue[3].slot_queue.storage.memory/ren_in; 2 of 20074 endpoints miss, by 0.02179 ns in all
+
+and size, structure, placement, design, grid, crossings, lvs, parasitics, corners, bench, coverage, equiv, macros, gatesim, drc, routing, power, mutants, rtl and ir pass (20). The lock check has nothing to compare in a clone outside the project's workspace; CI runs it in the repository. Signal slew passes with no pin over the limit, so the pending row for it is removed; hold passes at every corner of both modes, the scan-shift outputs included. The ``clocks`` check (port skew and clock-path slew), the run's line in ``runs/signoff.csv``, and ``make signoff``'s own measurement, scan-shift and reset steps had not ended when this record was written.
+
+Not run
+-------
+
+- A second or third routed attempt of the flow of 7fd3c34 with a change aimed at the skew, the port-register spread and the offsets.
+- The ``make signoff`` steps after the sign-off run, in the clean clone; the same measurements and the scan shift ran on the same database from the second clone (above). The four-state reset check was not run on this checkout.

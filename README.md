@@ -2,9 +2,9 @@
 
 Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expansion controller. It takes 256-byte latency-optimized flits from the logical PHY as two 128-byte halves, checks the CRC of each half, follows the flit sequence for replay, and delivers the 16-byte slots of every accepted half on four credited channels (memory request, write header, write data and I/O). The block is `rxl_top`, implemented flat in ASAP7 at 1.0625 GHz with eight 256x128 data banks, four 64x64 slot queues and about 50,000 standard cells. A 576-bit fabric bus on its own clock passes through it from west to east in two register stages.
 
-![Final layout of run rep-8](runs/layout_final.png)
+![Final layout of run clean-10](runs/layout_final.png)
 
-The block is **not signed off**. The last finished layout is rep-8, the flow of 086a237 from the tree stage to GDS on a placement built at abed427 with the same inputs (record `runs/clean_rebuild.rst`). Its sign-off run signoff-20 (recorded in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed: setup is met at every corner (+5.0 ps at SS), and so is hold in the functional mode (+3.6 / +8.2 / +4.2 ps at SS / TT / FF). Four items miss, each in `signoff/pending`: the output hold in scan shift at FF (-5.6 ps on 7 `axi_rdata` outputs), sign-off's port skew of `core_clk` at SS (52.8 ps against 47.1), the clock-path slew at TT (76.8 ps on 5 pins against 60) and the signal slew (4 pins over 320 ps at SS, worst 406.4 ps). The project's own measurements pass utilization, the hold-buffer and SLVT shares, the scan shift and the four-state reset check, and miss every `core_clk` tree figure. The flow at the head of the repository changes the tree stage (the `core_clk` pin at mid-height of the west edge, far sinks split off, port registers balanced on the clock's mean, the root delays last) and global route (slew and setup repaired once more after the hold mends), and no layout of it has been finished. Its placement and tree stage gave equal figures on two machines (tree-base-3), and its routing (rep-10) missed the global-route setup gate by 9.5 ps and then routed in detail with no violation. Its ECO stage closed setup with 233 swaps, but the candidate read hold at -3.4 ps in a session of its own, so the stage kept the routed database at -57.8 ps of setup. rep-10 was run stage by stage in a clone, not by one `make signoff` from a clean checkout, and its sign-off run ended `SIGNOFF FAIL` with 24 checks passed: setup -57.8 ps at SS, sign-off's `core_clk` port skew 53.1 ps at SS, and 14 pins over the slew limit (worst 468.3 ps), while rep-8's misses of scan-shift output hold and clock-path slew passed (`runs/cts_fourth.rst`). Its own measurements, scan shift simulation and four-state reset check were not read, and its database went with the machine it was built on. clean-10, one `make signoff` from a clean checkout of 7fd3c34, had passed global route's gate (`core_clk` -8.6 ps, hold +10.6 ps, no pin over the slew limit) and routed in detail with no violation, and its ECO stage was running when this was written (`runs/clean_tenth.rst`). The insertion delay is now counted from the clock port, and rep-8's figure in the table below was counted from the first cell behind it. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The last finished layout is clean-10, built by one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=10` from a clean checkout of 7fd3c34 on a machine with an empty build cache (record `runs/clean_tenth.rst`). Its sign-off run (`--record`, in the clean clone) had ended every check but `clocks` when this was written (`lock` reads N/A in a clone outside the project's workspace, where there is no lock to compare): 20 checks pass, among them bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop and power, and two fail. In `slack`, setup misses at SS by 13.9 ps on 2 of 20,074 endpoints, on the path from queue 2's read data to queue 3's read enable, whose clocks lie 20 to 31 ps from their plan; hold passes at every corner of both modes, the scan-shift outputs included. `electrical` fails only on the pending row for signal slew, under which nothing fails any more (the row is removed since): signal slew passes, with no pin over the limit (rep-8: 4 pins, rep-10: 14). The `clocks` check (port skew and clock-path slew) had not ended. The project's own measurements on its final database pass the insertion delay (`core_clk` 323.6 ps at SS, counted from the port without the driving cell by the script of 251cb0e), utilization, the hold-buffer and SLVT shares and the scan shift through every chain, and miss the `core_clk` skew (118.8 ps), its port-register spread (38.3 ps) and 110 of the 210 scheduled figures. Each miss is in `signoff/pending`. The commits after 7fd3c34 change only the records, the documents, the pending list and the insertion-delay script, which was run on clean-10's database by hand; the layout of the head is clean-10's. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -53,15 +53,15 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-20 `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-20 `mutants` |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
-| Global routing overflow | 0 | 0, after 30 extra rounds of the first route | rep-8 |
-| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -35.2 ps, `noc_clk` +28.8 ps, `cfg_clk` +323.0 ps; hold -1.4 ps (gate missed; `make signoff` passes it with `ROUTE_GATE=report`) (clean-7: `core_clk` -52.7 ps) | rep-8 |
-| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | rep-8 |
-| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival from the first cell behind the port: core 383.2 ps at SS (fails, pending), 265.1 ps at FF; noc 230.0 ps at SS, 154.5 ps at FF (clean-7: core 387.9 ps at SS); from the port, the tree stage of the current flow reads 405.4 ps at SS on placement parasitics (tree-base-3) | rep-8, own script; tree-base-3 |
-| Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 140.9 ps at SS and 105.4 ps at FF (both fail); cfg 7.9 / 6.0; noc 40.5 / 32.5. Mean arrivals spread core 99.8 ps at SS (clean-7: 126.3 ps with the derates) | rep-8, own script |
-| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 30.0 ps at SS and 30.3 at FF (fail; clean-7: 49.3 / 43.5); cfg 1.8 / 1.4; noc 12.5 / 9.9; sign-off's port skew fails for `core_clk` at SS (52.8 ps against 47.1, pending) and passes at TT and FF (46.4 / 43.7 ps) and for the other clocks | rep-8, signoff-20 |
-| Scheduled arrivals | within 15 ps of plan | 145 of 210 figures within (fails, pending); the eight banks 30 to 51 ps from plan at SS, queues 2 and 3 36 to 38 ps, the replay tracker's status registers 35 to 36 ps (clean-7: 85 of 210); `doc/clock_offsets.rst` still shows clean-2 | rep-8, own script |
-| Hold buffers | under 10% of cell area | 9.5% (8,322 cells, 846.3 um2, the routing stage's hold mends included) | rep-8, own script |
-| SLVT share | at most 28% of cells | 11.1% | rep-8, own script |
+| Global routing overflow | 0 | 0, after 19 extra rounds of the first route | clean-10 |
+| Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -8.6 ps, `noc_clk` +134.4 ps, `cfg_clk` +375.0 ps; hold +10.6 ps; no pin over the slew limit (gate met; rep-10: `core_clk` -56.5 ps, rep-8: -35.2 ps) | clean-10 |
+| Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | clean-10, own script |
+| Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival from the port, without the constraints' driving cell: core 323.6 ps at SS, 232.2 ps at FF; noc 278.1 ps at SS, 190.8 ps at FF (rep-8, counted from the first cell behind the port: core 383.2 ps) | clean-10, own script of 251cb0e |
+| Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 118.8 ps at SS and 83.6 ps at FF (both fail, pending); cfg 7.4 / 5.6; noc 43.2 / 37.3. Mean arrivals spread core 75.4 ps at SS (rep-8: 140.9 ps; the tree stage of clean-10 read 90.0 ps) | clean-10, own script |
+| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 38.3 ps at SS and 24.3 at FF (fail, pending; rep-8: 30.0 / 30.3); cfg 1.6 / 1.3; noc 14.2 / 14.3; sign-off's port skew not yet read on clean-10 (rep-8: `core_clk` 52.8 ps at SS against 47.1) | clean-10, own script |
+| Scheduled arrivals | within 15 ps of plan | 100 of 210 figures within (fails, pending); the eight banks 33 to 49 ps from plan at SS, queues 2 and 3 20 to 31 ps, the replay tracker's status registers 28 to 30 ps, the bank arbiter's issue registers 21 to 35 ps (rep-8: 145 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-10, own script |
+| Hold buffers | under 10% of cell area | 8.7% (7,539 cells, 769.4 um2 of 8,864.2 um2) | clean-10, own script |
+| SLVT share | at most 28% of cells | 10.9% (6,248 of 57,167 cells) | clean-10, own script |
 | Signal routing layers | M2 to M7 | M2 to M7, nothing above (858,551 um of wire in the router's report, 733,348 vias) | signoff-20 `routing`, rep-8 |
 | Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup +5.0 ps at SS, +119.2 at TT, +170.8 at FF; hold in func +3.6 / +8.2 / +4.2 ps at SS / TT / FF; in shift hold +3.6 / +5.7 / +4.2 ps and the outputs -5.6 ps at FF on 7 `axi_rdata` outputs (fails, pending), +16.9 at TT, +42.3 at SS; removal met (clean-7: setup +3.9 ps, shift outputs -11.4 ps) | signoff-20 |
 | Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-20 `ir` |
@@ -69,7 +69,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Clock-path slew | 60 ps at TT (sign-off limit) | 76.8 ps at TT on 5 of 9,327 clock pins (fails, pending; worst `data_buffer.gen_bank[4].bank_row[7]`); own script 172.1 ps at SS and 168.3 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); clean-7: 78.3 ps at TT | signoff-20, rep-8 |
 | Slew and capacitance of signal pins | sign-off limits | slew fails (pending): 4 pins over 320 ps at SS, 2 at TT and FF in both modes (worst `place9680/A` 406.4 ps at SS); capacitance 15.0 fF against 23.0 (clean-7: 8 pins, 356.7 ps) | signoff-20 |
 | Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-20 |
-| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | rep-8 |
+| Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-10 |
 | Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | rep-8 |
 | Cells and area | about 50,000 cells | 57,580 standard cells and 12 macros; 8,924.8 um2 of standard cells (clean-7: 57,443) | rep-8, signoff-20 |
 | Power on the workload | recorded | 108.7 mW at TT (clean-7: 109.1 mW) | signoff-20 `power` |
@@ -80,14 +80,10 @@ Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Four mutants of the current draw survive (signoff-17 and signoff-19: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
 - One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
-- The `core_clk` tree misses its insertion delay, skew, port-register spread and scheduled offsets. On the tree stage of the current flow (tree-base-3, placement parasitics, `runs/cts_fourth.rst`) the latest sink, counted from the port, arrives at 405.4 ps at SS. It is a free register that the early-leaf step delayed 102.4 ps past the latest sink of the built tree, because that step judges a group by the mean of its SS and FF errors and its R buffers scale less between the corners than the tree does. Judging each group by its later corner took the skew of the tree stage from 106.1 to 90.1 ps and the latest sink to 384.0 ps (tree-corner-1), which still misses. The clock gates' inputs arrive at 154 to 226 ps, and the tree's inner levels take 22 to 44 ps each at SS. The tree stage's balancing only adds delay at a leaf, so it cannot bring a late branch forward.
-- The own insertion-delay script counts from the clock edge at the port. The timer folds the delay of the constraints' driving cell into the arrivals at the first cells (78.5 ps at the tree roots at SS on tree-base-3, with the wire from the pin), so the figure includes that cell and is stricter than the specification's count, which leaves it out.
-- Signal slew misses on rep-8 (4 pins over 320 ps at SS, worst `place9680/A` at 406.4 ps). Global route now repairs slew and then setup once more after its hold mends, and on rep-10 its closing report still read 14 pins over the limit, 12 of them at 496 to 506 ps; those nets were not traced. The ECO stage's slew step swaps a driver to a faster flavour and cannot shorten a wire. Clock-path slew misses on rep-8 at a leaf of bank 4's gated tree (76.8 ps at TT against 60), whose inner buffer drove registers about 125 um apart. The tree stage now gives such far sinks a buffer of their own (18 on tree-base-3), which no routed layout has shown yet.
-- The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more.
-- The ECO stage keeps its swaps only where a session of its own reads hold met or within 0.05 ps of the routed database. On rep-10 that session read -3.4 ps where the stage's own hold rounds had read 4.4 ps or more at every corner, so 233 swaps that closed 57.8 ps of setup were thrown away. The endpoint and the cause of the 7.8 ps difference were not traced.
-- Global route's closing report on rep-10 read `core_clk` at -56.5 ps, past the 5% gate, after its last setup repair had ended at +25.0 ps on its own estimate. The worst path runs through three repair buffers of the last slew repair. The drop of 81.5 ps over the legalization and the incremental route was not traced.
-- The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch: an offset of -115 ps at SS comes out at -76 to -84 ps at FF. On rep-8 the eight banks are 30 to 51 ps from plan at SS and queues 2 and 3 36 to 38 ps.
-- In scan shift every port is timed against the mean of all three trees. On rep-8 the `cfg_clk` registers arrive 117 ps before the `core_clk` mean at SS, because the tree stage delayed the `cfg_clk` root toward the `core_clk` mean of its own estimate before later steps raised that mean, and the `axi_rdata` outputs miss hold in scan shift by 5.6 ps at FF. The ECO stage's hold rounds found no cell on those paths left to slow under their setup margin. The root delays are now the tree stage's last step, and on tree-base-3 the `cfg_clk` mean is 22.4 ps before the `core_clk` mean at SS. No routed layout has shown the effect yet.
+- The `core_clk` tree of clean-10 misses its skew, port-register spread and scheduled offsets (own scripts on its final database, `runs/clean_tenth.rst`). Its insertion delay passes at 323.6 ps at SS, counted from the port without the driving cell. The tree stage delays the leaves more than 25 ps ahead of the latest sink to within 12 ps of it and balances the port registers on the clock's mean, so the port registers sit below the bulk of the sinks and the delayed groups above it. At the tree stage the skew pair was a delayed group (`read_crossbar.select[25]`) against a port register (90.0 ps); after routing it is `unpacker.write_row[5]` against `ingress.capture_data[55]` with no common path credited (118.8 ps at SS). The port-register steps ended their twelve rounds still moving two groups a round with no change in the worst error. The tree stage's balancing only adds delay at a leaf, so it cannot bring a late branch forward.
+- The scheduled offsets miss by 20 to 49 ps at SS on 110 of 210 figures. The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch. Queue 2 hangs on a leaf of the register tree and arrives late, queue 3 on an offset branch and early, and setup at SS misses on the path from queue 2's read data to queue 3's read enable (-13.9 ps on 2 of 20,074 endpoints; every cell on the path is SL already).
+- The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its setup rounds stop where every cell of the worst path is SL already, as on clean-10's queue path. Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more. It times the routed database and its candidate at each corner of both modes in sessions of their own, as sign-off loads them; on clean-10 those sessions and the stage's two-corner session read the same worst setup and hold.
+- In scan shift every port is timed against the mean of all three trees. The tree stage delays the `noc_clk` and `cfg_clk` roots toward the `core_clk` mean as its last step, and on clean-10 hold in scan shift passes at every corner, the outputs included (rep-8 missed the `axi_rdata` outputs by 5.6 ps at FF).
 - The timing models fail the view check on the outputs' hold. The model writer leaves the derates out, and since 7821d5a the view step puts them into the inputs' setup and hold arcs, which then agree with flat timing within 5 ps but for three `noc_in` setup slacks (up to 10.7 ps, on clean-3's database, views-derate-1). An output has one delay arc, the late one, so its early arrival reads 8 to 19 ps late, and up to 112.6 ps at the AXI4-Lite handshake outputs (`runs/handoff_views.rst`). The integration notes tell the chip team to time the boundary flat. The step removes the inputs' port delays, which had reference pins, in a session that ends right after; the SDC procedures that sign-off supplies warn that OpenSTA can crash some time after such a removal.
 - The testbench's AXI4-Lite checker holds the readies to the specified outcome at every edge, but three cases of a `cfg_rst_n` are thin. Readies that rise during the reset, because an abandoned response met its ready input at the first low sample, are reached in one way only, 4 times per run. Whether an abandoned response still counts as waiting at the fourth low sample cannot be seen at the ports. The bench drives `bready` and `rready` together, so one kind released while the other still waits is run only in the older rounds of `reset_cfg`. The checker sees the readies only at edges, so a drop and rise between two edges would pass.
 - The bench holds the port rules corrected by the design review's Interface review mostly through directed cases, and some are thin. No directed case disables a channel after the capture and then delays its beat, so only random `CTRL` writes reach that exception of the latency bound, and only `wrd` and `io` are run as the channel enabled around its capture. No case makes a half with a slot of a held message's channel a credit overrun after the half 1 that should have completed it. Random traffic keeps six cycles clear of the `WAIT_FEC` timeout, so its exact edge is met by two cases only. The model gives back the credits of an overrun half when it settles the half, at `n + 3` at the latest, which is stricter than the specification's "in the following cycles".
