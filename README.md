@@ -46,12 +46,12 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-20 `bench` (rep-8) |
-| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-20 `bench` |
-| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-20 `bench` |
-| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n`, and an idle channel enabled by a write at 9 edges around its capture, the bound checked at the 7 edges up to the capture | signoff-20 `bench`, all twelve runs |
-| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-20 `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-20 `mutants` |
+| Sustained ingress, payload halves only | at least 68.0 GB/s | 68.0 GB/s | signoff-20 `bench` (rep-8); clean-10's sign-off passes this check, and its figures were not read into this table |
+| Egress on the workload (recorded) | none | 46.8 GB/s (share 0.69) | signoff-20 `bench`; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Egress with eight shuffled slots per half (recorded) | none | 43.2 GB/s | signoff-20 `bench`; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Idle-channel latency, worst over all runs | at most 9 cycles | 9 cycles, with 144 cases of channels enabled again by a write or a `cfg_rst_n`, and an idle channel enabled by a write at 9 edges around its capture, the bound checked at the 7 edges up to the capture | signoff-20 `bench`, all twelve runs; clean-10's sign-off passes this check, and its figures were not read into this table |
+| RTL line and branch coverage | 90% each | lines 100%, branches 98.3% (the three test-mode branches of the reset synchronizer are not reached) | signoff-20 `coverage`; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30; control 19 of 20 (clean-4: 25 of 30) | signoff-20 `mutants`; clean-10's sign-off passes this check, and its figures were not read into this table |
 | Protocol models | no error | both pass (1.5 M and 2.1 M states) | `make model`, ef42ed7 |
 | Global routing overflow | 0 | 0, after 19 extra rounds of the first route | clean-10 |
 | Setup and hold at global route, after repair | setup within 5% of a period, hold met (gate for detailed routing) | `core_clk` -8.6 ps, `noc_clk` +134.4 ps, `cfg_clk` +375.0 ps; hold +10.6 ps; no pin over the slew limit (gate met; rep-10: `core_clk` -56.5 ps, rep-8: -35.2 ps) | clean-10 |
@@ -62,17 +62,17 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Scheduled arrivals | within 15 ps of plan | 100 of 210 figures within (fails, pending); the eight banks 33 to 49 ps from plan at SS, queues 2 and 3 20 to 31 ps, the replay tracker's status registers 28 to 30 ps, the bank arbiter's issue registers 21 to 35 ps (rep-8: 145 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-10, own script |
 | Hold buffers | under 10% of cell area | 8.7% (7,539 cells, 769.4 um2 of 8,864.2 um2) | clean-10, own script |
 | SLVT share | at most 28% of cells | 10.9% (6,248 of 57,167 cells) | clean-10, own script |
-| Signal routing layers | M2 to M7 | M2 to M7, nothing above (858,551 um of wire in the router's report, 733,348 vias) | signoff-20 `routing`, rep-8 |
-| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup +5.0 ps at SS, +119.2 at TT, +170.8 at FF; hold in func +3.6 / +8.2 / +4.2 ps at SS / TT / FF; in shift hold +3.6 / +5.7 / +4.2 ps and the outputs -5.6 ps at FF on 7 `axi_rdata` outputs (fails, pending), +16.9 at TT, +42.3 at SS; removal met (clean-7: setup +3.9 ps, shift outputs -11.4 ps) | signoff-20 |
-| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-20 `ir` |
-| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-20, rep-8 |
-| Clock-path slew | 60 ps at TT (sign-off limit) | 76.8 ps at TT on 5 of 9,327 clock pins (fails, pending; worst `data_buffer.gen_bank[4].bank_row[7]`); own script 172.1 ps at SS and 168.3 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); clean-7: 78.3 ps at TT | signoff-20, rep-8 |
-| Slew and capacitance of signal pins | sign-off limits | slew fails (pending): 4 pins over 320 ps at SS, 2 at TT and FF in both modes (worst `place9680/A` 406.4 ps at SS); capacitance 15.0 fF against 23.0 (clean-7: 8 pins, 356.7 ps) | signoff-20 |
-| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-20 |
+| Signal routing layers | M2 to M7 | M2 to M7, nothing above (858,551 um of wire in the router's report, 733,348 vias) | signoff-20 `routing`, rep-8; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -13.9 ps at SS on 2 of 20,074 endpoints (fails, pending); hold met at every corner of both modes, the scan-shift outputs included, and removal met (sign-off); the ECO stage's one-corner sessions read setup +89.2 / +140.3 ps at TT / FF and hold +16.7 / +13.2 / +5.9 ps at SS / TT / FF in both modes (rep-8: setup +5.0 ps, shift outputs -5.6 ps) | clean-10 sign-off; ECO stage |
+| Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-20 `ir`; clean-10's sign-off passes this check, and its figures were not read into this table |
+| DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-20, rep-8; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Clock-path slew | 60 ps at TT (sign-off limit) | sign-off's `clocks` check had not ended on clean-10 when this was written; own script 178.8 ps at SS and 174.4 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); rep-8: 76.8 ps at TT on 5 pins, rep-10: passes | clean-10, own script |
+| Slew and capacitance of signal pins | sign-off limits | both pass: no pin over the slew limit (rep-8: 4 pins, rep-10: 14) | clean-10 sign-off |
+| Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-20; clean-10's sign-off passes this check, and its figures were not read into this table |
 | Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-10 |
 | Four-state reset simulation | no unknown control output after reset | 389 cycles checked, none unknown | rep-8 |
-| Cells and area | about 50,000 cells | 57,580 standard cells and 12 macros; 8,924.8 um2 of standard cells (clean-7: 57,443) | rep-8, signoff-20 |
-| Power on the workload | recorded | 108.7 mW at TT (clean-7: 109.1 mW) | signoff-20 `power` |
+| Cells and area | about 50,000 cells | 57,580 standard cells and 12 macros; 8,924.8 um2 of standard cells (clean-7: 57,443) | rep-8, signoff-20; clean-10's sign-off passes this check, and its figures were not read into this table |
+| Power on the workload | recorded | 108.7 mW at TT (clean-7: 109.1 mW) | signoff-20 `power`; clean-10's sign-off passes this check, and its figures were not read into this table |
 
 The project's own measurements (utilization, insertion delay, skew, offsets, hold-buffer share, SLVT share, clock-path slew), the scan shift simulation and the four-state reset check were each seen to fail on a bad input (`runs/own_checks.rst`).
 
