@@ -161,18 +161,21 @@ The ``core_clk`` skew pair after routing is ``unpacker.write_row[5]`` (late) aga
 Sign-off
 --------
 
-The sign-off command (``--record``, 10 cores) started at 12:45 in the clean clone. By 13:37 every check but ``clocks`` had ended::
+The sign-off command (``--record``, 10 cores) ran from 12:45 to 13:40 in the clean clone and ends::
 
+    SIGNOFF FAIL rxl_top (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     N/A   lock         there is no ../shared/lock, so nothing was compared
     FAIL  electrical   13 of 14 items passed, 978 s
-    FAIL  slack        38 of 39 items passed, 980 s
             fail pending/slew/*: nothing fails under the pending row rxl_top:electrical:slew/*: remove the row
+    FAIL  slack        38 of 39 items passed, 980 s
             fail setup/func/SS: -0.013855 ns (at least 0), gen_queue[2].slot_queue.storage.memory/rdata_out[11] to gen_queue[3].slot_queue.storage.memory/ren_in; 2 of 20074 endpoints miss, by 0.02179 ns in all
+    FAIL  clocks       16 of 17 items passed, 3332 s
+            fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row rxl_top:clocks:port_skew/func/SS/core_clk: remove the row
 
-and size, structure, placement, design, grid, crossings, lvs, parasitics, corners, bench, coverage, equiv, macros, gatesim, drc, routing, power, mutants, rtl and ir pass (20). The lock check has nothing to compare in a clone outside the project's workspace; CI runs it in the repository. Signal slew passes with no pin over the limit, so the pending row for it is removed; hold passes at every corner of both modes, the scan-shift outputs included. The ``clocks`` check (port skew and clock-path slew), the run's line in ``runs/signoff.csv``, and ``make signoff``'s own measurement, scan-shift and reset steps had not ended when this record was written.
+So setup at SS is the one check that the layout fails. Signal slew, sign-off's ``core_clk`` port skew and the clock-path slew pass, and their pending rows are removed; hold passes at every corner of both modes, the scan-shift outputs included (``hold_slack_ns`` 0.005897 in ``runs/signoff.csv``). The lock check has nothing to compare in a clone outside the project's workspace; CI runs it in the repository. The run wrote its figures to ``runs/signoff.csv`` (cell area 8,864.2 um2, 856,830 um of wire, 108.77 mW, bench ingress 68 GB/s and egress 46.835 GB/s). ``make signoff``'s own measurement, scan-shift and reset steps followed it in the clean clone.
 
 Not run
 -------
 
 - A second or third routed attempt of the flow of 7fd3c34 with a change aimed at the skew, the port-register spread and the offsets.
-- The ``make signoff`` steps after the sign-off run, in the clean clone; the same measurements and the scan shift ran on the same database from the second clone (above). The four-state reset check was not run on this checkout.
+- The results of ``make signoff``'s steps after the sign-off run in the clean clone were not read into this record; the same measurements (with the insertion-delay script of 251cb0e) and the scan shift ran on the same database from the second clone (above). The four-state reset check's result on this checkout was not read.

@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-10](runs/layout_final.png)
 
-The block is **not signed off**. The last finished layout is clean-10, built by one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=10` from a clean checkout of 7fd3c34 on a machine with an empty build cache (record `runs/clean_tenth.rst`). Its sign-off run (`--record`, in the clean clone) had ended every check but `clocks` when this was written (`lock` reads N/A in a clone outside the project's workspace, where there is no lock to compare): 20 checks pass, among them bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop and power, and two fail. In `slack`, setup misses at SS by 13.9 ps on 2 of 20,074 endpoints, on the path from queue 2's read data to queue 3's read enable, whose clocks lie 20 to 31 ps from their plan; hold passes at every corner of both modes, the scan-shift outputs included. `electrical` fails only on the pending row for signal slew, under which nothing fails any more (the row is removed since): signal slew passes, with no pin over the limit (rep-8: 4 pins, rep-10: 14). The `clocks` check (port skew and clock-path slew) had not ended. The project's own measurements on its final database pass the insertion delay (`core_clk` 323.6 ps at SS, counted from the port without the driving cell by the script of 251cb0e), utilization, the hold-buffer and SLVT shares and the scan shift through every chain, and miss the `core_clk` skew (118.8 ps), its port-register spread (38.3 ps) and 110 of the 210 scheduled figures. Each miss is in `signoff/pending`. The commits after 7fd3c34 change only the records, the documents, the pending list and the insertion-delay script, which was run on clean-10's database by hand; the layout of the head is clean-10's. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The last finished layout is clean-10, built by one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=10` from a clean checkout of 7fd3c34 on a machine with an empty build cache (record `runs/clean_tenth.rst`). Its sign-off run (`--record`, in the clean clone; figures in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, among them bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop and power (`lock` reads N/A in a clone outside the project's workspace, where there is no lock to compare). In `slack`, setup misses at SS by 13.9 ps on 2 of 20,074 endpoints, on the path from queue 2's read data to queue 3's read enable, whose clocks lie 20 to 31 ps from their plan; hold passes at every corner of both modes, the scan-shift outputs included. `electrical` and `clocks` fail only on the pending rows for signal slew and for `core_clk` port skew, under which nothing fails any more (both rows are removed since): signal slew passes with no pin over the limit (rep-8: 4 pins, rep-10: 14), and sign-off's port skew and clock-path slew pass. The project's own measurements on its final database pass the insertion delay (`core_clk` 323.6 ps at SS, counted from the port without the driving cell by the script of 251cb0e), utilization, the hold-buffer and SLVT shares and the scan shift through every chain, and miss the `core_clk` skew (118.8 ps), its port-register spread (38.3 ps) and 110 of the 210 scheduled figures. Each miss is in `signoff/pending`. The commits after 7fd3c34 change only the records, the documents, the pending list and the insertion-delay script, which was run on clean-10's database by hand; the layout of the head is clean-10's. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
@@ -58,7 +58,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Outline | 1.25:1, 51% utilization, die at most 36,541 um2 | core 211.302 x 169.020 um, die 213.462 x 171.180 um (36,540.4 um2); 55.0% placed | clean-10, own script |
 | Insertion delay, `core_clk` and `noc_clk` | at most 350 ps, SS with OCV | late arrival from the port, without the constraints' driving cell: core 323.6 ps at SS, 232.2 ps at FF; noc 278.1 ps at SS, 190.8 ps at FF (rep-8, counted from the first cell behind the port: core 383.2 ps) | clean-10, own script of 251cb0e |
 | Skew among unscheduled sinks | at most 80 ps, SS with OCV | with the derates, less the common path's pessimism: core 118.8 ps at SS and 83.6 ps at FF (both fail, pending); cfg 7.4 / 5.6; noc 43.2 / 37.3. Mean arrivals spread core 75.4 ps at SS (rep-8: 140.9 ps; the tree stage of clean-10 read 90.0 ps) | clean-10, own script |
-| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 38.3 ps at SS and 24.3 at FF (fail, pending; rep-8: 30.0 / 30.3); cfg 1.6 / 1.3; noc 14.2 / 14.3; sign-off's port skew not yet read on clean-10 (rep-8: `core_clk` 52.8 ps at SS against 47.1) | clean-10, own script |
+| Port-register spread from the mean | at most 20 ps (own); sign-off's port skew | core 38.3 ps at SS and 24.3 at FF (fail, pending; rep-8: 30.0 / 30.3); cfg 1.6 / 1.3; noc 14.2 / 14.3; sign-off's port skew passes for every clock (rep-8: `core_clk` 52.8 ps at SS against 47.1) | clean-10, own script and sign-off |
 | Scheduled arrivals | within 15 ps of plan | 100 of 210 figures within (fails, pending); the eight banks 33 to 49 ps from plan at SS, queues 2 and 3 20 to 31 ps, the replay tracker's status registers 28 to 30 ps, the bank arbiter's issue registers 21 to 35 ps (rep-8: 145 of 210); `doc/clock_offsets.rst` still shows clean-2 | clean-10, own script |
 | Hold buffers | under 10% of cell area | 8.7% (7,539 cells, 769.4 um2 of 8,864.2 um2) | clean-10, own script |
 | SLVT share | at most 28% of cells | 10.9% (6,248 of 57,167 cells) | clean-10, own script |
@@ -66,7 +66,7 @@ Figures come from the runs named in the last column, recorded in `runs/`. Timing
 | Setup and hold at SS, TT and FF with extracted parasitics, both modes | slack at least 0 | setup -13.9 ps at SS on 2 of 20,074 endpoints (fails, pending); hold met at every corner of both modes, the scan-shift outputs included, and removal met (sign-off); the ECO stage's one-corner sessions read setup +89.2 / +140.3 ps at TT / FF and hold +16.7 / +13.2 / +5.9 ps at SS / TT / FF in both modes (rep-8: setup +5.0 ps, shift outputs -5.6 ps) | clean-10 sign-off; ECO stage |
 | Static IR drop | at most 3% per rail | VDD 2.00%, VSS 1.89% | signoff-20 `ir`; clean-10's sign-off passes this check, and its figures were not read into this table |
 | DRC, LVS, antennas | none beyond a stock block | DRC deck: no marker in the judged rules (markers in rules that stock blocks also break are not judged); LVS by tracing with the GDS's wires, no short or open; 0 routing violations in the layout and in the router's own report; antennas 0 (the kit has no antenna rules for sign-off) | signoff-20, rep-8; clean-10's sign-off passes this check, and its figures were not read into this table |
-| Clock-path slew | 60 ps at TT (sign-off limit) | sign-off's `clocks` check had not ended on clean-10 when this was written; own script 178.8 ps at SS and 174.4 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); rep-8: 76.8 ps at TT on 5 pins, rep-10: passes | clean-10, own script |
+| Clock-path slew | 60 ps at TT (sign-off limit) | passes (sign-off); own script 178.8 ps at SS and 174.4 ps at FF at `clkbuf_leaf_22_unpacker.band_clk/A` (the SDC sets no limit); rep-8: 76.8 ps at TT on 5 pins, rep-10: passes | clean-10 sign-off, own script |
 | Slew and capacitance of signal pins | sign-off limits | both pass: no pin over the slew limit (rep-8: 4 pins, rep-10: 14) | clean-10 sign-off |
 | Equivalence and gate-level simulation of the final netlist | pass | pass (1,225 outputs, 9,327 registers; 24 of 24 gate-level runs) | signoff-20; clean-10's sign-off passes this check, and its figures were not read into this table |
 | Scan shift through every chain | every chain shifts | all 16 chains shift 200 bits on `6_final.v` | clean-10 |
@@ -80,7 +80,7 @@ Known weaknesses:
 - With arbitrary slot positions the block keeps up with four valid slots per half when no channel has more than one of them. A channel with two slots at arbitrary positions in every half gets 0.80 to 0.94 of the full rate, depending on the other channels, and above four slots per half the egress stays at 41 to 44 GB/s, so the transmitter sends idle halves. The interface specification (Throughput) states this.
 - Four mutants of the current draw survive (signoff-17 and signoff-19: 26 of 30 caught, which meets the 85% bar). Two make one row of the data buffer never free (rows 171 and 174). The buffer keeps four rows beyond the pool for halves awaiting their verdict, and at most two are ever needed, so no port shows it; the bench's row-cycle phase takes every row through three fills and sees every pool credit return. The other two are the read data register of a bank updated during a write, which no output reads then, and a clock gate's test enable stuck low, which only scan shows. Sign-off notes that it did not try the survivors for differences that no output uses, the design being too large.
 - One control mutant survives as well (signoff-5 to signoff-19: 19 of 20 caught): `bank_arbiter.read_valid[2]` stuck at 1 makes bank 2 read on cycles without a grant. The read crossbar takes a bank's data only in the cycle after its grant, so by reading the RTL no port shows the extra reads, only power; no test was added for it.
-- The `core_clk` tree of clean-10 misses its skew, port-register spread and scheduled offsets (own scripts on its final database, `runs/clean_tenth.rst`). Its insertion delay passes at 323.6 ps at SS, counted from the port without the driving cell. The tree stage delays the leaves more than 25 ps ahead of the latest sink to within 12 ps of it and balances the port registers on the clock's mean, so the port registers sit below the bulk of the sinks and the delayed groups above it. At the tree stage the skew pair was a delayed group (`read_crossbar.select[25]`) against a port register (90.0 ps); after routing it is `unpacker.write_row[5]` against `ingress.capture_data[55]` with no common path credited (118.8 ps at SS). The port-register steps ended their twelve rounds still moving two groups a round with no change in the worst error. The tree stage's balancing only adds delay at a leaf, so it cannot bring a late branch forward.
+- The `core_clk` tree of clean-10 misses its skew, port-register spread and scheduled offsets, while sign-off's port skew passes (own scripts on its final database, `runs/clean_tenth.rst`). Its insertion delay passes at 323.6 ps at SS, counted from the port without the driving cell. The tree stage delays the leaves more than 25 ps ahead of the latest sink to within 12 ps of it and balances the port registers on the clock's mean, so the port registers sit below the bulk of the sinks and the delayed groups above it. At the tree stage the skew pair was a delayed group (`read_crossbar.select[25]`) against a port register (90.0 ps); after routing it is `unpacker.write_row[5]` against `ingress.capture_data[55]` with no common path credited (118.8 ps at SS). The port-register steps ended their twelve rounds still moving two groups a round with no change in the worst error. The tree stage's balancing only adds delay at a leaf, so it cannot bring a late branch forward.
 - The scheduled offsets miss by 20 to 49 ps at SS on 110 of 210 figures. The banks' early branches are fixed buffers, whose offset scales with the corner (FF over SS 0.66 to 0.73 on clean-3), so the plan of -100 ps at both corners cannot be met by any branch. Queue 2 hangs on a leaf of the register tree and arrives late, queue 3 on an offset branch and early, and setup at SS misses on the path from queue 2's read data to queue 3's read enable (-13.9 ps on 2 of 20,074 endpoints; every cell on the path is SL already).
 - The ECO stage repairs only by threshold-voltage swaps, which keep every wire, and no stage inserts buffers after detailed routing (`runs/eco_buffers.rst`). Its setup rounds stop where every cell of the worst path is SL already, as on clean-10's queue path. Its hold rounds slow the cells of hold paths at every corner of both modes one flavour where functional setup keeps 40 ps; a path whose cells are all in RVT already cannot gain more. It times the routed database and its candidate at each corner of both modes in sessions of their own, as sign-off loads them; on clean-10 those sessions and the stage's two-corner session read the same worst setup and hold.
 - In scan shift every port is timed against the mean of all three trees. The tree stage delays the `noc_clk` and `cfg_clk` roots toward the `core_clk` mean as its last step, and on clean-10 hold in scan shift passes at every corner, the outputs included (rep-8 missed the `axi_rdata` outputs by 5.6 ps at FF).
