@@ -100,7 +100,7 @@ Known weaknesses:
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching to `build/flow/3_place.odb` |
 | `make early` | sign-off's early checks on the placed database |
 | `make final` | clock trees, routing, fill, GDS and hand-off views |
-| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (4 to 5 hours on 15 cores, most of it in global and detailed routing; clean-7 took 4 hours 25 minutes to its hand-off views, and its sign-off run 40 minutes beside the measurements). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
+| `make signoff` | everything from a clean checkout, then sign-off and the project's own scripts (about 7 hours 15 minutes on 15 cores for clean-10: 17 minutes to placement, 90 for the tree stage, 100 for global and 120 for detailed routing, 37 for the ECO stage, finish and views, and 55 for the sign-off run, before the measurements). It passes the global-route gate with `ROUTE_GATE=report`; a working run stops before detailed routing when global route leaves setup beyond 5% of a period or any hold miss |
 | `make groute-trial` | a global route of the clock-tree database without repair, with setup, hold and clock arrivals under both estimates |
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, each mode's SDC, SS and FF Liberty), and their checks against the final database |
 | `make offset-table OFFSET_RUN=NAME` | the clock offset table of the documents, measured on the final database |
