@@ -172,7 +172,7 @@ The sign-off command (``--record``, 10 cores) ran from 12:45 to 13:40 in the cle
     FAIL  clocks       16 of 17 items passed, 3332 s
             fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row rxl_top:clocks:port_skew/func/SS/core_clk: remove the row
 
-So setup at SS is the one check that the layout fails. Signal slew, sign-off's ``core_clk`` port skew and the clock-path slew pass, and their pending rows are removed; hold passes at every corner of both modes, the scan-shift outputs included (``hold_slack_ns`` 0.005897 in ``runs/signoff.csv``). The lock check has nothing to compare in a clone outside the project's workspace; CI runs it in the repository. The run wrote its figures to ``runs/signoff.csv`` (cell area 8,864.2 um2, 856,830 um of wire, 108.77 mW, bench ingress 68 GB/s and egress 46.835 GB/s). ``make signoff``'s own measurement, scan-shift and reset steps followed it in the clean clone.
+So setup at SS is the one check that the layout fails. Signal slew, sign-off's ``core_clk`` port skew and the clock-path slew pass, and their pending rows are removed; hold passes at every corner of both modes, the scan-shift outputs included (``hold_slack_ns`` 0.005897 in ``runs/signoff.csv``). The lock check has nothing to compare in a clone outside the project's workspace; CI runs it in the repository. The run wrote its figures to ``runs/signoff.csv`` (cell area 8,864.2 um2, 856,830 um of wire, 108.77 mW, bench ingress 68 GB/s and egress 46.835 GB/s). ``make signoff``'s own measurement, scan-shift and reset steps followed it in the clean clone. Its insertion-delay step, the script of 7fd3c34, which counts the constraints' driving cell, read ``core_clk`` at 357.5 ps at SS (fail) and 244.8 ps at FF, ``noc_clk`` at 299.0 and 197.7 ps; the count of 251cb0e, which leaves the driving cell out as the specification does, reads 323.6 ps on the same database, so ``make signoff`` at 7fd3c34 fails its measurement step on this figure and at 251cb0e or later would not.
 
 Not run
 -------

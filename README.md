@@ -4,7 +4,7 @@ Rendezvous-RXL is the receive flit layer of the host link of a CXL memory-expans
 
 ![Final layout of run clean-10](runs/layout_final.png)
 
-The block is **not signed off**. The last finished layout is clean-10, built by one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=10` from a clean checkout of 7fd3c34 on a machine with an empty build cache (record `runs/clean_tenth.rst`). Its sign-off run (`--record`, in the clean clone; figures in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, among them bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop and power (`lock` reads N/A in a clone outside the project's workspace, where there is no lock to compare). In `slack`, setup misses at SS by 13.9 ps on 2 of 20,074 endpoints, on the path from queue 2's read data to queue 3's read enable, whose clocks lie 20 to 31 ps from their plan; hold passes at every corner of both modes, the scan-shift outputs included. `electrical` and `clocks` fail only on the pending rows for signal slew and for `core_clk` port skew, under which nothing fails any more (both rows are removed since): signal slew passes with no pin over the limit (rep-8: 4 pins, rep-10: 14), and sign-off's port skew and clock-path slew pass. The project's own measurements on its final database pass the insertion delay (`core_clk` 323.6 ps at SS, counted from the port without the driving cell by the script of 251cb0e), utilization, the hold-buffer and SLVT shares and the scan shift through every chain, and miss the `core_clk` skew (118.8 ps), its port-register spread (38.3 ps) and 110 of the 210 scheduled figures. Each miss is in `signoff/pending`. The commits after 7fd3c34 change only the records, the documents, the pending list and the insertion-delay script, which was run on clean-10's database by hand; the layout of the head is clean-10's. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
+The block is **not signed off**. The last finished layout is clean-10, built by one `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=10` from a clean checkout of 7fd3c34 on a machine with an empty build cache (record `runs/clean_tenth.rst`). Its sign-off run (`--record`, in the clean clone; figures in `runs/signoff.csv`) ends `SIGNOFF FAIL` with 24 checks passed, among them bench, coverage, mutants, equivalence, gate-level simulation, LVS, DRC, routing, IR drop and power (`lock` reads N/A in a clone outside the project's workspace, where there is no lock to compare). In `slack`, setup misses at SS by 13.9 ps on 2 of 20,074 endpoints, on the path from queue 2's read data to queue 3's read enable, whose clocks lie 20 to 31 ps from their plan; hold passes at every corner of both modes, the scan-shift outputs included. `electrical` and `clocks` fail only on the pending rows for signal slew and for `core_clk` port skew, under which nothing fails any more (both rows are removed since): signal slew passes with no pin over the limit (rep-8: 4 pins, rep-10: 14), and sign-off's port skew and clock-path slew pass. The project's own measurements on its final database pass the insertion delay (`core_clk` 323.6 ps at SS, counted from the port without the driving cell by the script of 251cb0e; the script of 7fd3c34 that `make signoff` ran counts the driving cell and read 357.5 ps), utilization, the hold-buffer and SLVT shares and the scan shift through every chain, and miss the `core_clk` skew (118.8 ps), its port-register spread (38.3 ps) and 110 of the 210 scheduled figures. Each miss is in `signoff/pending`. The commits after 7fd3c34 change only the records, the documents, the pending list and the insertion-delay script, which was run on clean-10's database by hand; the layout of the head is clean-10's. Release 1.0 (tag `v1.0`, clean-2) is still the release whose views and integration notes are published.
 
 `SKID_DEPTH` is 4. The first placement held 44,869 standard cells (without 6,356 taps and the 12 macros), and the clock trees, hold repair and scan add several thousand more, which brings the projected count to about 50,000 (run record `runs/trial_placement.rst`).
 
